@@ -1,0 +1,140 @@
+=============
+Design review
+=============
+
+The specification was reviewed before design work by reviewers who had no
+part in writing it and worked only from the requirements and the
+specification. They worked concrete cases through it step by step and
+recomputed its budgets. Findings R1 to R11 came from the first review and C1
+to C5 from a second reading of the revised specification. Each fix is now part
+of the Specification and the Interface documents.
+
+Tests named below are runs of the top-level testbench (for example testbench
+run hazards) or the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With job N running on xbuf0 and a swap and start for job N+1 waiting,
+       the next vector overwrote x(N+1) in xbuf1 or landed in xbuf0 under
+       job N. A multicast to a busy and an idle slice split the buffers.
+     - high
+     - Jobs and x writes name their buffer, and an x write to a buffer that a
+       running or pending job reads is held.
+     - testbench run hazards, including the multicast case
+   * - R2
+     - A 256-bit descriptor or x beat held four words, and the slice takes one
+       a cycle, so words 2 to 4 were written at edges 6 to 8, past the bound
+       of 5.
+     - high
+     - One 64-bit word per beat in tdata[63:0], decoded before the column
+       registers, so each word is written at edge 4.
+     - testbench run latency (edge count for value, descriptor and x words)
+   * - R3
+     - Descriptor beats sent right after a start reached the slice before its
+       busy flag returned, and collided with the job's first reads on the
+       single-port SRAM.
+     - high
+     - The dispatcher keeps job records, set at issue and cleared by
+       job_done.
+     - testbench run hazards, with a one-descriptor job
+   * - R4
+     - The result port takes one row per cycle for all slices, so rows of five
+       blocks throttle the engine to 80 slots per cycle.
+     - medium
+     - The rate is specified as 16 x min(8, B) at ROWS = 4, and the workload
+       uses rows of about twelve blocks.
+     - testbench runs workload and short_rows
+   * - R5
+     - A buffer swap that waited for an idle slice drained the pipeline,
+       giving about 14 lost cycles per job and 115 slots per cycle on
+       128-block jobs.
+     - medium
+     - Jobs name their buffer and range, and a slice holds one pending job
+       that starts with no gap.
+     - testbench run back_to_back
+   * - R6
+     - Absent positions multiplied +0.0 by x, so an infinite x in an unused
+       column turned all four rows to NaN, and an empty block turned a -0.0
+       sum into +0.0.
+     - medium
+     - An absent position contributes -0.0 without meeting x.
+     - testbench run numerics, compared bit for bit including the sign of
+       zero
+   * - R7
+     - Scan flops without a clear reset only at the next edge, so a handshake
+       completed as reset asserted and the beat was lost.
+     - medium
+     - Synchronous reset everywhere but the synchronizers, and each handshake
+       output gated by its domain's synchronizer output.
+     - testbench runs reset_clk and reset_pclk, with an access in the first
+       cycle after each reset
+   * - R8
+     - An allowance of 8% growth could not hold the slice at 54%. At 16% it
+       would be 58% full and at 24% 62%.
+     - high
+     - The first outline allows 20% and the taps (115 x 111 um), and the
+       outline at RTL freeze comes from the first full pass.
+     - utilization script on the routed slice
+   * - R9
+     - A throughput bar of 120 passed an engine that lost one cycle in sixteen
+       on every slice.
+     - medium
+     - The bar is 126 at ROWS = 4, measured with all slices started together
+       over an inclusive window.
+     - testbench run workload, judged as a sign-off goal
+   * - R10
+     - A 370 ps trunk and a 190 ps slice tree gave 588 ps after the derate, 7
+       ps under the limit before the port driver.
+     - medium
+     - 320 ps of trunk and 180 ps of slice tree, 45 ps of margin.
+     - insertion-delay script on flat timing at the slow corner with OCV
+   * - R11
+     - A cells bound of twice the estimate passes a slice netlist of up to
+       78,000 cells.
+     - low
+     - None. Synthesis settings alone move the count by half, and the trial
+       count is reported against the estimate instead.
+     - cell count of the trial netlist, targets table of the README
+   * - C1
+     - The value window kept lines across jobs, so a matrix reloaded between
+       jobs was read from stale lines.
+     - high
+     - The first block of every job treats the window as empty.
+     - testbench run hazards, window-reload case
+   * - C2
+     - A BIST start during traffic corrupted running jobs and lost load words
+       already accepted.
+     - high
+     - BIST stops the stream at the next packet boundary, waits for all job
+       records to clear and the loads to land, and holds the stream until it
+       ends. Memory contents are lost.
+     - testbench run bist_traffic
+   * - C3
+     - APB accepted a BIST start while the BIST controller was in reset, and
+       the start was lost.
+     - medium
+     - Writes that cross to the clk domain keep apb_pready low until it
+       acknowledges. A clk reset during BIST ends it as aborted, and the pclk
+       side sees every clk reset through its own synchronizer of rst_n.
+     - testbench runs reset_clk and bist
+   * - C4
+     - A malformed load could not be dropped as specified, because its first
+       words were already written.
+     - medium
+     - Beats already taken stay written by the rules in Interface, section
+       Malformed packets, and the host reloads the target range.
+     - testbench run malformed
+   * - C5
+     - The result row index and m_axis_tlast had no defined meaning.
+     - medium
+     - The row index restarts at 0 with the first row of each job, and tlast
+       is set on every beat.
+     - testbench runs back_to_back and random

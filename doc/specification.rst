@@ -1,0 +1,783 @@
+=========================================
+Sparse matrix-vector engine specification
+=========================================
+
+The engine multiplies a bitmap-blocked sparse matrix by a dense vector. It is
+built in ASAP7 for a 0.9 GHz core clock (1.111 ns) as eight copies of one
+hardened slice, ``spmv_slice``, under a top level, ``spmv_engine``. Each slice
+works from resident descriptors, values and vector, and retires one
+nonempty 4x4 block per cycle. The top decodes command packets from a 256-bit
+AXI4-Stream, gathers finished rows into a 128-bit AXI4-Stream, and holds the
+APB register file and the memory BIST controller.
+
+The planned size is 26,000 cells for each slice and 14,000 for the top-level
+logic, 222,000 in all, with five SRAM macros in each slice and 40 in the
+engine. The two levels are the sign-off levels, and their module names are
+used unchanged in design files, sign-off configurations and pending keys.
+
+Ports, command packets, registers and the behaviour seen at them are given in
+the Interface document.
+
+
+Matrix format
+=============
+
+The matrix is tiled into 4x4 blocks. Each block has a 64-bit descriptor and
+its nonzeros packed as BF16, row-major in ascending bitmap position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - bitmap
+     - bit 4r+c is set when element (r, c) of the block is present
+   * - 23:16
+     - col_block
+     - block column j is multiplied by x[4 col_block + j]
+   * - 35:24
+     - value_offset
+     - index of the block's first packed value, in BF16 units (0 to 4,095)
+   * - 36
+     - row_end
+     - the block closes a row of blocks, and its four sums leave the slice
+   * - 63:37
+     - reserved
+     - written as zero, ignored
+
+The k-th set bit of the bitmap, counted from bit 0, is packed value k and is
+stored at value index v = value_offset + k, taken modulo 4,096. The value
+memory holds 256 lines of 16 lanes. Index v is found in line (v >> 4) and lane
+(v & 15), and lane k occupies bits 16k+15:16k of the 256-bit line. Memory
+val0 holds bits 127:0 of each line (lanes 0 to 7) and val1 bits 255:128
+(lanes 8 to 15).
+
+Block row r means row r of a block, four multiply slots. A row of blocks is
+the run of blocks up to and including one with row_end set, and its four row
+sums form one result.
+
+Each x buffer holds 256 words of 64 bits. Word w holds x[4w+j] in bits
+16j+15:16j, so a block reads one x word, word col_block.
+
+Values are expected in block order, each block's values following those of
+the block before it. Any other layout is legal and gives the same results,
+but it can cost read cycles (see Value fetch below).
+
+
+Arithmetic
+==========
+
+The arithmetic is defined bit for bit, so the reference model and the RTL
+agree on each result, including the sign of zero and the NaN encoding.
+
+Inputs
+------
+
+A BF16 input whose exponent field is zero (a zero or a subnormal) is read as
+a zero of the same sign.
+
+Products
+--------
+
+A product of a present element a and its x entry is formed exactly in FP32.
+The two 8-bit significands give a 16-bit product, so no rounding is needed
+apart from the range limits below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Operands
+     - Product
+   * - NaN in either
+     - quiet NaN 0x7FC00000
+   * - infinity and zero
+     - quiet NaN 0x7FC00000
+   * - infinity and nonzero finite
+     - infinity, sign sa xor sx
+   * - zero and finite
+     - zero, sign sa xor sx
+   * - exact magnitude of 2\ :sup:`128` or more
+     - infinity, sign sa xor sx
+   * - exact magnitude below 2\ :sup:`-126`
+     - zero, sign sa xor sx
+   * - otherwise
+     - the exact product
+
+Absent elements
+---------------
+
+A position whose bitmap bit is clear contributes -0.0 (0x80000000), whatever
+x holds there. Under round to nearest even, -0.0 is the exact additive
+identity: s + (-0.0) = s for any s, including +0.0 and -0.0. A +0.0 would
+not be, because -0.0 + (+0.0) gives +0.0. The absent product is forced rather
+than computed, so an infinite or NaN x entry in a column that the block does
+not use never reaches a result, and an empty block leaves the sums unchanged.
+
+Additions
+---------
+
+All FP32 additions in the slice follow these rules. Their inputs are not
+subnormal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Operands
+     - Sum
+   * - NaN in either
+     - quiet NaN 0x7FC00000
+   * - +infinity and -infinity
+     - quiet NaN 0x7FC00000
+   * - infinity and finite, or two equal infinities
+     - that infinity
+   * - exact sum zero, both inputs -0.0
+     - -0.0
+   * - exact sum zero, any other inputs
+     - +0.0
+   * - exact magnitude below 2\ :sup:`-126`
+     - zero with the sign of the exact sum
+   * - otherwise
+     - rounded to nearest even on 24 significant bits, infinity with the
+       sign of the sum if the rounded magnitude is 2\ :sup:`128` or more
+
+Because both inputs are normal, an exact sum below 2\ :sup:`-126` is always
+representable before flushing, so the flush is decided on the exact value.
+
+Row sums and accumulators
+-------------------------
+
+For block row r the four products p\ :sub:`r0` to p\ :sub:`r3` are summed in
+a fixed order, s\ :sub:`r` = (p\ :sub:`r0` + p\ :sub:`r1`) +
+(p\ :sub:`r2` + p\ :sub:`r3`).
+
+Each slice has one FP32 accumulator per block row. An accumulator holds +0.0
+after reset and after each row end, and each block adds its row sum to it.
+At a block with row_end set, the emitted value for row r is the updated sum
+acc\ :sub:`r` + s\ :sub:`r`, and the accumulator then returns to +0.0. A block
+with an empty bitmap and row_end set emits the current sums, which lets an
+empty row of blocks be reported.
+
+The accumulators carry across jobs. A job may end without a row end, and the
+next job on that slice continues the same sums. The result word carries row r
+in bits 32r+31:32r.
+
+The accumulator loop is a single-cycle FP32 add and is the slice's hardest
+timing path. If it cannot close within 5% of the period at the slow corner,
+each row gets two interleaved accumulators (even and odd blocks, summed at row
+end). That changes the sum order, and this section and the reference model
+change with it before any RTL follows.
+
+
+Slice
+=====
+
+Jobs
+----
+
+A job names a descriptor range (first index and a count of 1 to 256, indices
+wrapping modulo 256) and the x buffer it reads. The slice runs the range in
+order. It holds one running job and one pending job, and the pending job's
+first descriptor read follows the last read of the running one with no gap.
+The slice pulses job_done when the job's last block leaves the request stage,
+at which point all descriptor, x and value reads of the job have been issued.
+The top uses that pulse to release the job's memories.
+
+Pipeline
+--------
+
+A block passes the following stages in order. Cycle counts are given only
+where they are fixed by the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Function
+   * - slice input registers
+     - register all ld\_\*, job\_\*, bist\_\*, res_credit and rst_n inputs at
+       the boundary
+   * - job queue
+     - holds the running and the pending job
+   * - descriptor fetch
+     - issues one descriptor read per cycle while the descriptor FIFO (depth
+       4) has room for all reads in flight. The read data is captured two
+       cycles after the address and pushed with three tags: first block of
+       job, last block of job, and the job's x buffer.
+   * - request stage
+     - pops one descriptor per cycle, forms the popcount and the prefix sums of
+       the bitmap, and issues the x read (word col_block of the job's buffer)
+       and any value line reads the block needs
+   * - block delay
+     - carries each block for a fixed number of cycles, so that it meets the
+       value window as left by the reads issued up to and including the
+       block's own.
+       A line read at cycle t is in the window at cycle t+3.
+   * - aligner
+     - rotates the 32-lane value window so that the block's first value is in
+       lane 0
+   * - crossbar
+     - steers packed value prefix(p) = popcount(bitmap[p-1:0]) to dense
+       position p when bit p is set, and marks the position absent otherwise
+   * - row issue
+     - sends ROWS block rows per cycle to the multiplier array, in order and
+       across block boundaries. Each row carries its block's four x values, its
+       row number, the row_end flag and the first-block-of-job flag.
+   * - multiplier array
+     - ROWS x 4 BF16 multipliers in two stages. Absent positions give -0.0.
+   * - adder tree
+     - two FP32 adder levels per row, each of which may be pipelined
+   * - accumulators
+     - one single-cycle FP32 add loop per block row. At the last row of a
+       row_end block the four sums are gathered into one 128-bit result with
+       the job's row index.
+   * - result queue
+     - four entries, sent to the top under credit flow control
+
+Value fetch
+-----------
+
+The value window holds the two lines read most recently. A line read shifts in
+and the older line shifts out. The request stage reads a line only when the
+block needs one that is not in the window, and the first block of every job
+treats the window as empty, so a matrix reloaded between jobs is always read
+afresh. A block of at most 16 values spans at most two lines. With values in
+block order, each block after the first of a job needs at most one new line,
+so the slice keeps one block per cycle. A block that needs two new lines holds
+the request stage for one extra cycle. An empty block reads no line.
+
+The request stage pops a descriptor only while the result path has room. The
+entries in the result queue plus the row_end blocks between the request stage
+and the queue must stay below the queue depth of four, so the queue cannot
+overflow and a stalled result stream stops the slice without loss.
+
+Row issue and ROWS
+------------------
+
+ROWS, the number of block rows the multiplier array takes per cycle, is the
+sizing parameter. It may be 2, 3 or 4 and is planned at 4, where a whole block
+issues in one cycle. It is set in ``spmv_slice_pkg``, so the top instantiates
+the slice without overrides.
+
+Below 4, the request stage is held to ROWS/4 blocks per cycle on average by a
+token bucket. At ROWS = 2 each block issues over two cycles. At ROWS = 3 a
+block issues over four-thirds of a cycle on average, so a cycle can carry rows
+of two blocks (the last row of one and the first two of the next, or the last
+two and the first). Each row keeps its
+block's x values and flags, and the accumulators take each row as it
+arrives. The slice then retires ROWS/4 blocks per cycle, and throughput scales
+in proportion.
+
+Load port and read paths
+------------------------
+
+The load port takes one write per cycle without back-pressure, into the
+descriptor memory (64 bits), the value memory (a 256-bit line) or a named x
+buffer (64 bits). The slice input register is itself the SRAM pin register for
+address, data and write enable, so a word on the ld\_\* pins at edge k is
+written at edge k+1. Reads share the same per-macro address registers through
+a 2:1 select in front of them, in which the load wins. The top never sends a
+load to a memory that a running or pending job of that slice can still read,
+and a load word needs two more registers after the dispatcher before it
+reaches the SRAM pins, so a job's last read cannot meet a load there.
+
+Each SRAM read path runs from the address register through the BIST select
+and the SRAM to a capture register, one cycle each way. The x read data passes
+the ping-pong select before capture, and nothing else is added.
+
+Clock gating
+------------
+
+One clock gate (``spmv_clock_gate``) covers the arithmetic pipeline registers.
+It is enabled while a job is running or any block is in flight, and test_mode
+drives its test enable.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 46
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Content
+   * - desc
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 256 descriptors
+   * - val0, val1
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 256 lines of 8 BF16 values each, together 256 lines of 16
+   * - xbuf0, xbuf1
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 1,024 BF16 x entries each, ping-pong
+
+The macros are single-port, each sits behind a wrapper (``sram_256x64``,
+``sram_256x128``) and a BIST collar, and each has its pins on M4 along one side
+edge. The x buffers ping-pong under the host's control. Jobs alternate the
+buffer they name, and the next vector loads into the other buffer while a job
+runs.
+
+The macros' Liberty view is typical only. Sign-off therefore derates them by
+10%, and any timing or power figure that rests on that view is marked as an
+estimate. The read paths must keep at least 60 ps of setup slack in functional
+mode at the slow corner with the collars in place (estimate).
+
+
+Top level
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - dispatcher
+     - decodes command packets in stream order and writes the slices over one
+       broadcast load bus with a per-slice select
+   * - collector
+     - takes finished rows from the slices round-robin into the result
+       stream, tagged with slice and row index
+   * - APB register file
+     - identification, configuration, status, error flags, BIST control and
+       per-macro results, performance counters (pclk domain)
+   * - BIST controller
+     - runs March C- on all 40 macros together, broadcasting each operation
+       to the collars
+   * - reset and clock control
+     - reset synchronizers for each domain and the crossings between pclk and
+       clk
+
+The dispatcher keeps a record of each slice's running and pending jobs
+and of the x buffer each one reads. A record is set when the dispatcher issues
+the start and cleared by that slice's job_done pulse, so a slice that has just
+been started cannot look idle. The records decide which commands must wait
+(Interface, section Ordering and holds).
+
+Load path
+---------
+
+A load word passes four registers from the input port to the SRAM: the input
+register, the column register in the strip above the target slice's column,
+the slice input register, and the SRAM write itself. The top has one column
+register set per slice column, and column c serves slices c and c+4. Decode
+and dispatch state act between the input register and the column registers,
+on a path of at most about 300 um.
+
+Result path
+-----------
+
+A finished row leaves the slice from its res\_\* output register and passes
+three registers in the top: the per-slice FIFO in the strip (two entries,
+matching the slice's two result credits), the round-robin arbiter register and
+the output register. A credit returns to the slice when an entry leaves the
+FIFO.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Used
+     - Allowed
+     - Spare
+   * - input port to slice SRAM write
+     - 4 edges
+     - 5 edges
+     - 1
+   * - slice output to result port, no contention
+     - 3 cycles
+     - 4 cycles
+     - 1
+
+Each budget keeps one spare cycle. No later change may spend it without a new
+derivation here.
+
+
+Throughput
+==========
+
+At ROWS = 4 each slice retires one block per cycle, which is 16 multiply
+slots, so the eight slices offer 8 x 16 = 128 slots per cycle. In general the
+array offers 32 x ROWS slots per cycle.
+
+The result stream carries one row per cycle for the whole engine. With B
+nonempty blocks in a row of blocks on average, each slice produces one result
+every B blocks, and the port limits the engine to B blocks, or 16 B slots, per
+cycle. The sustained rate is therefore 16 x min(8, B) slots per cycle at ROWS
+= 4, and min(32 ROWS, 16 B) in general. Full rate needs rows of at least eight
+nonempty blocks.
+
+The workload run of the top-level testbench measures the rate with all data
+resident and all eight slices started together, on rows of about twelve
+blocks. It prints ``FIGURE mult_slots_per_cycle N``, where N is four times the
+block rows retired by all slices divided by the cycles from the first to the
+last retirement, inclusive. The bar is 126 at ROWS = 4 and scales with ROWS. A
+256-block job on each slice is 32,768 slots, which at 126 per cycle allows
+260 cycles against the ideal 256. The bar therefore accepts a few cycles of
+start-up skew and no steady loss (one lost cycle in sixteen would give 120).
+
+The performance counters measure the same quantity in hardware. PERF_ROWS
+counts the block rows that all slices send to their multiplier arrays (the sum
+of the slices' job_retire outputs), and PERF_CYCLES counts the cycles from the
+first to the last cycle with a retirement, inclusive. The rate is 4 PERF_ROWS /
+PERF_CYCLES.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 28 44
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - clk
+     - clk
+     - 1.111 ns
+     - slices, dispatcher, collector, BIST controller
+   * - pclk
+     - pclk
+     - 5.0 ns, asynchronous to clk
+     - APB register file
+   * - shift
+     - clk and pclk
+     - 10.0 ns in scan shift
+     - all scan flops
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Mode
+     - Constraints
+     - What is timed
+   * - func
+     - functional
+     - clk and pclk, BIST select held at 0
+   * - mbist
+     - at-speed memory BIST
+     - clk and pclk, BIST select held at 1
+   * - shift
+     - scan shift
+     - both clocks at 10 ns, scan_en and test_mode held at 1
+
+Setup uncertainty is 35 ps and hold uncertainty 10 ps on all clocks, with 5%
+OCV. Setup is signed off at SS (0.63 V, 100 C) and hold also at FF.
+
+rst_n and presetn assert asynchronously and are released through a
+synchronizer in their domain (``spmv_reset_sync``). The synchronizer flops
+are the only flops with an asynchronous clear (DFFASRHQNx1). They are left off
+the scan chains and bypassed in test_mode. All other flops take a
+synchronous reset from their domain's synchronizer, and flops in the datapath
+that need no reset go without one. The slices take their reset registered
+from the top and register it once more inside.
+
+A synchronous reset acts only at the next edge, so each handshake output
+(s_axis_tready, m_axis_tvalid, apb_pready) is gated by its domain's
+synchronizer output and drops in the cycle that reset asserts. The pclk domain
+also synchronizes rst_n, so it sees each reset of the clk domain. What a
+reset of one domain alone does is given in Interface, section Resets.
+
+Crossings from pclk to clk are four-phase request and acknowledge handshakes,
+with both request and acknowledge passing a two-flop synchronizer
+(``spmv_sync``). From clk to pclk, status bits cross through one
+synchronizer each, and the BIST fail flags and counter snapshots are read only
+when qualified by the handshake or the done status.
+
+
+Test
+====
+
+Memory BIST
+-----------
+
+BIST runs March C- at the core clock on all 40 macros in parallel, with the
+elements up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up
+(r0). All data bits of a word take the same value. That is 10 operations a
+word and 10 x 256 = 2,560 accesses. A collar compares read data two cycles
+after the access and sets a sticky fail flag for its macro. Macro m of slice s
+is reported as macro 5 s + m, with m = 0 for desc, 1 val0, 2 val1, 3 xbuf0 and
+4 xbuf1.
+
+A start from APB stops the input stream at the next packet boundary, waits
+until all job records are clear and the loads in flight have landed, and then
+raises the BIST select, clears the fail flags and runs the sequence. At the
+end it lowers the select and releases the stream. Memory contents are lost.
+
+The run is counted from the cycle the clk domain accepts the start to the
+cycle the done status is set. On an idle engine that is the 2,560 accesses
+plus a few tens of cycles for the load drain, the flag clear, the broadcast
+registers and the two-cycle compare, about 2,600 cycles against the bound of
+16,000. Under traffic the wait for a packet boundary and for running jobs
+comes first, and its length depends on the host and on result back-pressure.
+
+Scan
+----
+
+All flops but the reset synchronizers are replaced by scan flops (SDFH, whose
+QN output inverts the data at each stage of a chain). Chains are stitched by
+location after global placement. They hold at most 400 flops, belong to one
+clock domain, and never cross a slice boundary. Clock gates take test_mode on
+their test enable.
+
+A slice has about 4,000 flops, all in the clk domain. Ten chains would be the
+minimum, and SCAN_CHAINS = 12 allows 4,800, which leaves 20% for growth. The
+number is fixed from the trial netlist's flop count, and the slice's scan
+ports are declared in its RTL.
+
+The top-level logic has about 4,500 flops. Most of them are in the eight
+result FIFOs (8 x 2 x 136 = 2,176) and the four column register sets (about
+1,150), and about 200 are in the pclk domain. Eleven clk chains and one pclk
+chain hold 4,400 and 400, so TOP_SCAN_CHAINS = 12 leaves little room and is
+fixed from the trial netlist in the same way. The top's scan_in and scan_out
+carry the 96 slice chains and the top's chains.
+
+
+Floorplan
+=========
+
+Slice
+-----
+
+The five SRAMs stand in a row along the south edge, flush with the core edge,
+oriented so that their pin edges face logic. From west to east the row holds
+val0 (MY), a gap that holds both value collars, the line capture and the aligner,
+then val1 (R0), the stack of xbuf0 above xbuf1 (MY) back to back with val1, a
+second gap that holds the x and descriptor logic, and desc (R0). The
+multiplier array, adder trees and accumulators fill the band between the SRAMs
+and the north edge. All pins are on the north edge, with the result pins above
+the accumulators and the load pins above the SRAM gaps. A gap between macros
+that holds no logic is at most 12 um wide. The slice routes on M1 to M5.
+
+Utilization is standard-cell area (taps, clock tree and repair buffers
+included, fill excluded) over the core area less the SRAM footprints and
+halos. It must be 54% on the routed layout. The first outline is sized as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - 4,000 scan flops x 0.36
+     - 1,440
+   * - 22,000 other cells x 0.08
+     - 1,760
+   * - netlist (26,000 cells)
+     - 3,200
+   * - with 20% for scan, tree, hold buffers, repair and taps
+     - 3,900
+   * - free area at 54% (3,900 / 0.54)
+     - 7,200
+   * - SRAM: 3 x 16.72 x 42.0 + 2 x 16.72 x 84.0
+     - 4,916
+   * - halos and narrow gaps
+     - about 650
+   * - core, 115 x 111 um
+     - 12,765
+
+Scan, tree, hold buffers at the 498 SRAM inputs and timing repair add 8 to 24%
+to a netlist in this kit, so 20% is taken for the first outline. The first
+full pass measures the real growth, and the outline fixed at RTL freeze comes
+from it.
+
+Top
+---
+
+The top-level logic is a strip along the north edge, with the dispatcher under
+the s_axis pins, the collector under the m_axis pins, and APB and BIST at the
+west end. The slices stand below in two rows of four, all in R0, with their
+pins facing north. Both streams, APB and rst_n are on the north edge, the scan
+ports on the west edge, and clk enters at the southwest corner, where the
+tile's clock spine ends. Channels between slices carry only repeaters and the
+clock tree and are at most 12 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Dimension
+     - um
+   * - width: 4 slices x 115 + 3 channels x 12
+     - 496
+   * - height: 2 slices x 111 + 1 channel x 12
+     - 234
+   * - north strip
+     - 26
+   * - total height
+     - 260
+
+The strip is about 12,900 um\ :sup:`2`. The top's 14,000 cells take about
+2,400 um\ :sup:`2` (4,500 flops x 0.36 + 9,500 other cells x 0.08), or 2,900
+with 20% growth, which leaves room for repeaters and the crossing buses.
+
+The top routes on M1 to M7 and uses M6 and M7 over the slices, where the
+lower row's load and result buses cross the upper row. M8 and M9 carry power.
+
+
+Clock tree
+==========
+
+The top's clock trunk runs from the southwest corner along the channel between
+the slice rows to a root at the center. From there it branches with matched
+delay to each slice's clock pin and to the tree of the strip. The SRAM clock
+pins hang on the register tree, with no separate macro tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Insertion delay from the corner pin, SS
+     - ps
+   * - top trunk
+     - 320
+   * - slice tree
+     - 180
+   * - sum before derating
+     - 500
+   * - with the 5% late derate
+     - 525
+   * - clock port driver
+     - about 25
+   * - total
+     - 550
+   * - limit
+     - 595
+   * - margin
+     - 45
+
+Skew across all registers of both levels, including the port registers on
+either side of each slice boundary, must be at most 100 ps.
+
+
+Power grid
+==========
+
+The slice grid uses M1 and M2 rails and M5 straps, with its supply pins on M5.
+The top adds a mesh on M8 and M9 that feeds the slices' M5 pins and the
+strip's grid through via stacks. The top's feed points model the tile's upper
+grid.
+
+The static IR-drop limit of 3% of the supply on each rail is shared out
+between the levels because their drops add. A slice may drop 1.0% and the top
+2.0%. The analysis takes 3 mW for each 256x64 macro and 5 mW for each
+256x128 macro, which is 3 x 3 + 2 x 5 = 19 mW a slice and 152 mW for the
+engine (estimate).
+
+
+Timing budgets
+==============
+
+Top ports
+---------
+
+Budgets are taken against the mean clock arrival at the port registers, in
+the func and mbist modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - s_axis\_\*, m_axis\_\*
+     - 500 ps
+     - 555 ps
+   * - apb\_\*
+     - 2.0 ns
+     - 2.0 ns
+
+Slice ports
+-----------
+
+Every slice port is registered on the slice side, so each boundary path is a
+wire from the top's logic to a slice register, or from a slice register to the
+top's logic. The
+slice is constrained with 400 ps of input delay and 600 ps of output delay
+against the mean clock arrival. That leaves 711 ps inside the slice from an
+input pin to its register and 511 ps from a register to an output pin, both
+far more than a short wire needs. The top side then has the following budget
+for a path that starts or ends at a top register. Any logic on the top side of
+the path comes out of the wire budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Top side of a slice port (ps)
+     - into slice
+     - out of slice
+   * - budget (input or output delay)
+     - 400
+     - 600
+   * - clock of the top register off the mean, half the skew
+     - 50
+     - 50
+   * - top register clock to output, derated
+     - about 105
+     -
+   * - top register setup
+     -
+     - about 40
+   * - left for wire and repeaters
+     - about 245
+     - about 510
+
+The slice carries the 35 ps uncertainty in its constraints, so it is not
+taken again here. The longest of these wires runs from the strip to the
+north edge of a lower-row slice, about 150 um down and up to 100 um across,
+and is repeated on M6 or M7 to fit the 245 ps.
+
+
+Sign-off levels
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - spmv_slice
+     - spmv_engine
+   * - routing layers
+     - M1 to M5, supplies up to M5
+     - M1 to M7, supplies up to M9
+   * - IR drop
+     - 1.0%
+     - 2.0%
+   * - cells bound
+     - 52,000
+     - 28,000
+   * - SLVT share
+     - at most 25%
+     - at most 25%
+   * - throughput goal
+     -
+     - mult_slots_per_cycle at least 126 at ROWS = 4
+
+The cells bound is twice each level's estimate, because synthesis settings
+alone move the count by half. The estimate itself is held by the trial count
+against 26,000 and 14,000 cells. The outline joins the limits as a goal on
+die area at RTL freeze. Utilization, insertion delay, skew, SLVT share, SRAM
+path slack, BIST cycles, scan chains and flat timing across the hierarchy are
+measured by the project's own scripts.
