@@ -1,0 +1,21 @@
+THREADS ?= 8
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# synthesis of one level: top, source list, SDC, netlist, report folder
+run_synthesis = THREADS=$(THREADS) SYNTH_LIBS="$(LIBS_SS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+
+# one layout session: script, log, environment
+run_layout = $(3) $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null || { tail -30 $(2); exit 1; }
+
+versions:
+	@$(SYNTHESIS) --version
+	@$(LAYOUT) -version
+	@$(SIMULATOR) --version
+	@$(EQUIVALENCE) --version
+
+.PHONY: versions
