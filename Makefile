@@ -1,0 +1,95 @@
+-include tb/bench.mk
+include flow/common/platform.mk
+include tools/tools.mk
+
+FLOW_DIR := build/flow
+SLICE_DIR := $(FLOW_DIR)/spmv_slice
+SLICE_LOGS := $(SLICE_DIR)/logs
+
+# slice sources: packages first, then every module but those of the top level
+TOP_ONLY_RTL := rtl/spmv_pkg.sv rtl/spmv_bist_ctrl.sv rtl/spmv_sync.sv rtl/spmv_reset_sync.sv \
+	$(wildcard rtl/spmv_engine*.sv rtl/spmv_dispatch*.sv rtl/spmv_collect*.sv rtl/spmv_apb*.sv rtl/spmv_handshake*.sv)
+SLICE_RTL ?= $(filter-out $(TOP_ONLY_RTL),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+SLICE_SDC := constraints/spmv_slice.base.sdc constraints/spmv_slice.ports.sdc \
+	constraints/spmv_slice.func.sdc constraints/spmv_slice.mbist.sdc constraints/spmv_slice.shift.sdc
+COMMON_TCL := flow/common/libraries.tcl flow/common/lefs.tcl flow/common/layout_setup.tcl flow/slice/settings.tcl
+
+export FLOW_RESULTS := $(SLICE_DIR)
+export FLOW_REPORTS := $(SLICE_DIR)/reports
+export FLOW_SETTINGS := flow/slice/settings.tcl
+export FLOW_SDC_PREFIX := constraints/spmv_slice
+
+# a stage is redone when the content of its inputs changes, whatever their dates
+define stage_inputs
+$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D) $(SLICE_LOGS) $(FLOW_REPORTS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(SLICE_DIR)/sources.f: FORCE
+	@mkdir -p $(@D)
+	@echo $(SLICE_RTL) | tr ' ' '\n' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+$(eval $(call stage_inputs,$(SLICE_DIR)/1_synth,$(SLICE_DIR)/sources.f $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl flow/common/cell_counts.tcl))
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.sum
+	$(call run_synthesis,spmv_slice,$(SLICE_DIR)/sources.f,constraints/spmv_slice.func.sdc,$@.new,$(FLOW_REPORTS)) \
+		> $(SLICE_LOGS)/1_synth.log 2>&1 || { tail -30 $(SLICE_LOGS)/1_synth.log; exit 1; }
+	$(call run_layout,flow/common/cell_counts.tcl,$(SLICE_LOGS)/1_cell_counts.log,NETLIST=$@.new)
+	mv $@.new $@
+
+# layout stages, each from the checkpoint of the one before
+$(eval $(call stage_inputs,$(SLICE_DIR)/2_floorplan,$(SLICE_DIR)/1_synth.v flow/slice/floorplan.tcl $(COMMON_TCL) $(SLICE_SDC)))
+$(eval $(call stage_inputs,$(SLICE_DIR)/3_pdn,$(SLICE_DIR)/2_floorplan.odb flow/slice/pdn.tcl $(COMMON_TCL)))
+$(eval $(call stage_inputs,$(SLICE_DIR)/4_scan,$(SLICE_DIR)/3_pdn.odb flow/common/scan_swap.tcl $(COMMON_TCL)))
+$(eval $(call stage_inputs,$(SLICE_DIR)/5_global_place,$(SLICE_DIR)/4_scan.odb flow/slice/global_place.tcl $(COMMON_TCL) $(SLICE_SDC)))
+$(eval $(call stage_inputs,$(SLICE_DIR)/6_stitch,$(SLICE_DIR)/5_global_place.odb flow/common/scan_stitch.tcl $(COMMON_TCL)))
+$(eval $(call stage_inputs,$(SLICE_DIR)/7_detail_place,$(SLICE_DIR)/6_stitch.odb flow/slice/detail_place.tcl flow/common/place_reports.tcl $(COMMON_TCL) $(SLICE_SDC)))
+$(eval $(call stage_inputs,$(SLICE_DIR)/6_checks,$(SLICE_DIR)/6_stitch.odb flow/common/checks.tcl $(COMMON_TCL) $(SLICE_SDC)))
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.sum
+	$(call run_layout,flow/slice/floorplan.tcl,$(SLICE_LOGS)/2_floorplan.log)
+$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/3_pdn.sum
+	$(call run_layout,flow/slice/pdn.tcl,$(SLICE_LOGS)/3_pdn.log)
+$(SLICE_DIR)/4_scan.odb: $(SLICE_DIR)/4_scan.sum
+	$(call run_layout,flow/common/scan_swap.tcl,$(SLICE_LOGS)/4_scan.log,FLOW_STAGE_IN=3_pdn FLOW_STAGE_OUT=4_scan)
+$(SLICE_DIR)/5_global_place.odb: $(SLICE_DIR)/5_global_place.sum
+	$(call run_layout,flow/slice/global_place.tcl,$(SLICE_LOGS)/5_global_place.log)
+$(SLICE_DIR)/6_stitch.odb: $(SLICE_DIR)/6_stitch.sum
+	$(call run_layout,flow/common/scan_stitch.tcl,$(SLICE_LOGS)/6_stitch.log,FLOW_STAGE_IN=5_global_place FLOW_STAGE_OUT=6_stitch)
+$(SLICE_DIR)/7_detail_place.odb $(SLICE_DIR)/7_detail_place.def &: $(SLICE_DIR)/7_detail_place.sum
+	$(call run_layout,flow/slice/detail_place.tcl,$(SLICE_LOGS)/7_detail_place.log)
+
+# checks that fail the flow, on the globally placed and stitched slice in every mode
+$(SLICE_DIR)/6_checks.pass: $(SLICE_DIR)/6_checks.sum
+	rm -f $@
+	for mode in func mbist shift; do \
+		$(call run_layout,flow/common/checks.tcl,$(SLICE_LOGS)/6_checks_$$mode.log,FLOW_STAGE_IN=6_stitch FLOW_MODE=$$mode) || exit 1; \
+	done
+	touch $@
+
+# picture and abstract
+$(eval $(call stage_inputs,$(SLICE_DIR)/picture,$(SLICE_DIR)/7_detail_place.def flow/common/picture.tcl flow/common/lefs.tcl))
+$(SLICE_DIR)/reports/spmv_slice_placed.png: $(SLICE_DIR)/picture.sum
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE_IN=7_detail_place openroad -no_splash -exit flow/common/picture.tcl \
+		> $(SLICE_LOGS)/picture.log 2>&1
+$(eval $(call stage_inputs,$(SLICE_DIR)/views,$(SLICE_DIR)/7_detail_place.odb flow/slice/views.tcl $(COMMON_TCL) $(SLICE_SDC)))
+$(SLICE_DIR)/views/spmv_slice.lef: $(SLICE_DIR)/views.sum
+	mkdir -p $(@D)
+	for corner in SS TT FF; do \
+		$(call run_layout,flow/slice/views.tcl,$(SLICE_LOGS)/views_$$corner.log,FLOW_CORNER=$$corner) || exit 1; \
+	done
+
+synth-slice: $(SLICE_DIR)/1_synth.v
+floorplan-slice: $(SLICE_DIR)/3_pdn.odb
+place-slice: $(SLICE_DIR)/7_detail_place.odb $(SLICE_DIR)/reports/spmv_slice_placed.png
+slice-views: $(SLICE_DIR)/views/spmv_slice.lef
+ci-flow: $(SLICE_DIR)/6_checks.pass
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/spmv_slice
+
+FORCE:
+.PHONY: FORCE synth-slice floorplan-slice place-slice slice-views ci-flow clean-flow

@@ -1,0 +1,13 @@
+set clock_period 1111
+set apb_period 5000
+source constraints/spmv_engine.base.sdc
+
+# functional mode
+# scan shift is off in this mode
+set_case_analysis 0 [get_ports scan_en]
+# the reset synchronizers and clock gates follow their functional inputs in this mode
+set_case_analysis 0 [get_ports test_mode]
+# the BIST select and its column copies keep every slice collar on the functional port; the flops drive QN, so 1 holds it off
+set_case_analysis 1 [get_pins -hierarchical *bist_en*/QN]
+
+source constraints/spmv_engine.ports.sdc
