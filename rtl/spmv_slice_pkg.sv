@@ -1,7 +1,7 @@
 package spmv_slice_pkg;
 
-  localparam int ROWS = 4;
-  localparam int SCAN_CHAINS = 12;
+  localparam int ROWS = 2;
+  localparam int SCAN_CHAINS = 14;
   localparam int RES_CREDITS = 2;
 
   localparam int RESULT_DEPTH = 4;
