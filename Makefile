@@ -37,7 +37,7 @@ $(eval $(call stage_inputs,$(SLICE_DIR)/1_synth,$(SLICE_DIR)/sources.f $(SLICE_R
 $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.sum
 	$(call run_synthesis,spmv_slice,$(SLICE_DIR)/sources.f,constraints/spmv_slice.func.sdc,$@.new,$(FLOW_REPORTS)) \
 		> $(SLICE_LOGS)/1_synth.log 2>&1 || { tail -30 $(SLICE_LOGS)/1_synth.log; exit 1; }
-	$(call run_layout,flow/common/cell_counts.tcl,$(SLICE_LOGS)/1_cell_counts.log,NETLIST=$@.new)
+	$(call run_layout,flow/common/cell_counts.tcl,$(SLICE_LOGS)/1_cell_counts.log,FLOW_TOP=spmv_slice NETLIST=$@.new)
 	mv $@.new $@
 
 # layout stages, each from the checkpoint of the one before
@@ -89,7 +89,9 @@ slice-views: $(SLICE_DIR)/views/spmv_slice.lef
 ci-flow: $(SLICE_DIR)/6_checks.pass
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/spmv_slice
+	rm -rf $(FLOW_DIR)/spmv_slice $(FLOW_DIR)/spmv_engine
+
+include flow/top.mk
 
 FORCE:
 .PHONY: FORCE synth-slice floorplan-slice place-slice slice-views ci-flow clean-flow

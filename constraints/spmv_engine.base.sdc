@@ -30,3 +30,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # an asynchronous reset has no hold or removal relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
+# presetn also drops apb_pready in the cycle it asserts, through the synchronizer's clear and its test
+# bypass, so that path gets the APB period less the output budget rather than the core bound above
+set_max_delay [expr {$apb_period - 2000}] -ignore_clock_latency -from [get_ports presetn] -to [get_ports apb_pready]

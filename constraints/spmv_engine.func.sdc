@@ -11,3 +11,6 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 1 [get_pins -hierarchical *bist_en*/QN]
 
 source constraints/spmv_engine.ports.sdc
+
+# scan outputs carry the last flop of each chain and are sampled only in shift mode
+set_false_path -to [get_ports scan_out*]

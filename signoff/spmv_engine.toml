@@ -19,6 +19,26 @@ sdc = ["constraints/spmv_engine.mbist.sdc"]
 name = "shift"
 sdc = ["constraints/spmv_engine.shift.sdc"]
 
+# port drive and load in every mode, the stream and APB budgets again in scan shift, and the scan and
+# test ports, which take the core budgets (the last scan chain holds the pclk flops and takes the APB one)
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist", "shift"]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "scan_*", "test_mode"]
+modes = ["func", "mbist", "shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

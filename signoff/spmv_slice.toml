@@ -24,7 +24,7 @@ sdc = ["constraints/spmv_slice.shift.sdc"]
 # after an input and 511 ps before an output
 [[timing.port]]
 name = ["*"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.6]
 driver = "BUFx4f_ASAP7_75t_R"

@@ -1,7 +1,7 @@
 source flow/common/libraries.tcl
 source flow/common/lefs.tcl
 read_verilog $::env(NETLIST)
-link_design spmv_slice
+link_design $::env(FLOW_TOP)
 
 # count by class and threshold flavour
 set classes {flops clock_gates srams ties logic}

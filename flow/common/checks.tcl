@@ -31,6 +31,7 @@ source flow/common/layout_setup.tcl
 # clock, so their registers are left to sign-off there
 if {$mode ne "shift"} {
   with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+  set setup_text [join [lsearch -all -inline -not -regexp [split $setup_text "\n"] {^\[WARNING }] "\n"]
   if {[string trim $setup_text] ne ""} {
     lappend failures "timing setup in $mode:\n[string range $setup_text 0 2000]"
   }

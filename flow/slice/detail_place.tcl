@@ -7,9 +7,12 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 
 # port buffers, electrical and setup repair
-# buffer_ports passes over scan_en and test_mode, which stand under case analysis, so repair buffers their nets
+# case analysis holds scan_en and test_mode, which keeps their nets out of buffering and repair, so the
+# hold is lifted for both steps and set back as the functional constraints have it
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
-repair_design -case_ports
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 
 detailed_placement

@@ -1,0 +1,84 @@
+TOP_DIR := $(FLOW_DIR)/spmv_engine
+TOP_LOGS := $(TOP_DIR)/logs
+TOP_REPORTS := $(TOP_DIR)/reports
+
+# top sources: every package and module but the slice's own, which stands in as a hardened block
+TOP_RTL ?= $(wildcard rtl/*_pkg.sv) \
+	$(filter-out %_pkg.sv rtl/spmv_slice.sv rtl/spmv_slice_%.sv,$(wildcard rtl/*.sv))
+TOP_SDC ?= constraints/spmv_engine.func.sdc
+TOP_SDC_ALL ?= $(wildcard constraints/spmv_engine.*.sdc)
+
+# slice views from the slice flow, where the abstract's recipe writes the timing views too
+SLICE_LEF ?= $(SLICE_DIR)/views/spmv_slice.lef
+SLICE_LIB ?= $(SLICE_DIR)/views/spmv_slice_SS.lib
+$(SLICE_LIB): $(SLICE_LEF) ;
+
+TOP_TCL := flow/common/libraries.tcl flow/common/lefs.tcl flow/common/layout_setup.tcl flow/top/settings.tcl
+TOP_ENV := FLOW_RESULTS=$(TOP_DIR) FLOW_REPORTS=$(TOP_REPORTS) FLOW_SETTINGS=flow/top/settings.tcl \
+	FLOW_SDC=$(TOP_SDC) FLOW_SDC_PREFIX=constraints/spmv_engine MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)" MACRO_LIBS="$(MACRO_LIBS) $(SLICE_LIB)"
+
+$(TOP_DIR)/sources.f: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_RTL) | tr ' ' '\n' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+$(eval $(call stage_inputs,$(TOP_DIR)/1_synth,$(TOP_DIR)/sources.f $(TOP_RTL) $(TOP_SDC_ALL) $(SLICE_LEF) $(SLICE_LIB) tools/synth.tcl))
+$(TOP_DIR)/1_synth.v: private MACRO_LIBS += $(SLICE_LIB)
+$(TOP_DIR)/1_synth.v: private MACRO_LEFS += $(SLICE_LEF)
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.sum
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	$(call run_synthesis,spmv_engine,$(TOP_DIR)/sources.f,$(TOP_SDC),$@.new,$(TOP_REPORTS)) \
+		> $(TOP_LOGS)/1_synth.log 2>&1 || { tail -30 $(TOP_LOGS)/1_synth.log; exit 1; }
+	$(call run_layout,flow/common/cell_counts.tcl,$(TOP_LOGS)/1_cell_counts.log,$(TOP_ENV) FLOW_TOP=spmv_engine NETLIST=$@.new)
+	mv $@.new $@
+
+# layout stages, each from the checkpoint of the one before
+$(eval $(call stage_inputs,$(TOP_DIR)/2_floorplan,$(TOP_DIR)/1_synth.v flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC_ALL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/3_pdn,$(TOP_DIR)/2_floorplan.odb flow/top/pdn.tcl $(TOP_TCL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/4_scan,$(TOP_DIR)/3_pdn.odb flow/common/scan_swap.tcl $(TOP_TCL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/5_global_place,$(TOP_DIR)/4_scan.odb flow/top/global_place.tcl $(TOP_TCL) $(TOP_SDC_ALL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/6_stitch,$(TOP_DIR)/5_global_place.odb flow/top/scan_stitch.tcl $(TOP_TCL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/6_checks,$(TOP_DIR)/6_stitch.odb flow/common/checks.tcl $(TOP_TCL) $(TOP_SDC_ALL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/7_detail_place,$(TOP_DIR)/6_stitch.odb flow/top/detail_place.tcl flow/common/place_reports.tcl $(TOP_TCL) $(TOP_SDC_ALL)))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.sum
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	$(call run_layout,flow/top/floorplan.tcl,$(TOP_LOGS)/2_floorplan.log,$(TOP_ENV))
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.sum
+	$(call run_layout,flow/top/pdn.tcl,$(TOP_LOGS)/3_pdn.log,$(TOP_ENV))
+$(TOP_DIR)/4_scan.odb: $(TOP_DIR)/4_scan.sum
+	$(call run_layout,flow/common/scan_swap.tcl,$(TOP_LOGS)/4_scan.log,$(TOP_ENV) FLOW_STAGE_IN=3_pdn FLOW_STAGE_OUT=4_scan)
+$(TOP_DIR)/5_global_place.odb: $(TOP_DIR)/5_global_place.sum
+	$(call run_layout,flow/top/global_place.tcl,$(TOP_LOGS)/5_global_place.log,$(TOP_ENV))
+$(TOP_DIR)/6_stitch.odb: $(TOP_DIR)/6_stitch.sum
+	$(call run_layout,flow/top/scan_stitch.tcl,$(TOP_LOGS)/6_stitch.log,$(TOP_ENV))
+$(TOP_DIR)/7_detail_place.odb: $(TOP_DIR)/7_detail_place.sum
+	$(call run_layout,flow/top/detail_place.tcl,$(TOP_LOGS)/7_detail_place.log,$(TOP_ENV))
+
+# checks that fail the flow, on the stitched top in every mode
+$(TOP_DIR)/6_checks.pass: $(TOP_DIR)/6_checks.sum
+	rm -f $@
+	for mode in func mbist shift; do \
+		$(call run_layout,flow/common/checks.tcl,$(TOP_LOGS)/6_checks_$$mode.log,$(TOP_ENV) FLOW_STAGE_IN=6_stitch FLOW_MODE=$$mode) || exit 1; \
+	done
+	touch $@
+
+# static drop at the typical corner against the feed points of the power grid
+$(TOP_REPORTS)/ir_drop.rpt: $(TOP_DIR)/7_detail_place.odb flow/top/ir_drop.tcl flow/top/settings.tcl
+	$(call run_layout,flow/top/ir_drop.tcl,$(TOP_LOGS)/ir_drop.log,$(TOP_ENV) FLOW_CORNER=TT)
+
+# picture, drawn from the DEF
+$(TOP_REPORTS)/spmv_engine_placed.png: $(TOP_DIR)/7_detail_place.odb flow/top/picture.tcl
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
+		> $(TOP_LOGS)/picture.log 2>&1 || { tail -30 $(TOP_LOGS)/picture.log; exit 1; }
+
+synth-top: $(TOP_DIR)/1_synth.v
+floorplan-top: $(TOP_DIR)/3_pdn.odb
+place-top: $(TOP_DIR)/7_detail_place.odb $(TOP_REPORTS)/spmv_engine_placed.png $(TOP_REPORTS)/ir_drop.rpt
+check-top: $(TOP_DIR)/6_checks.pass
+
+clean-top:
+	rm -rf $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_LOGS) $(TOP_REPORTS)
+
+.PHONY: synth-top floorplan-top place-top check-top clean-top

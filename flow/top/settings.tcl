@@ -1,0 +1,70 @@
+# floorplan
+# the outline follows from the slice outline, four columns and three channels across and two slice
+# rows, the channel between them and the strip of top logic up, with every channel whole sites and rows
+set site_width 0.054
+set row_height 0.27
+set slice_columns 4
+set slice_rows 2
+set column_channel_sites 222
+set row_channel_rows 44
+set strip_rows 96
+
+# strip of top logic
+# the register file, BIST, counters and resets stand at the west end over the full strip height, and
+# east of them the upper band holds the dispatcher and the collector under their streams' pins, the
+# lower band the column registers above their own slice column
+# the collector holds the eight result queues, about three times the dispatcher's area, so it takes
+# the larger share of the upper band
+set control_width 40.0
+set band_split 0.4
+set dispatcher_share 0.45
+
+# pins
+# north pins are on M7 to stay clear of the strip's M5 straps, and west pins on M4 and M6, since
+# only M6 passes over the slices
+set north_layer M7
+set west_layers {M4 M6}
+set pin_margin 1.0
+set west_pitch 0.108
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 0.54
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set mesh_width 1.6
+set mesh_spacing 1.0
+set m8_pitch 6.4
+set m8_offset 3.2
+set m9_pitch 12.5
+set m9_offset 6.0
+
+# feed points
+# the tile's upper grid is modelled as a feed on every M9 strap at each 50 um step north, the pitch
+# of a fine bump array, so no point of an M9 strap is more than 25 um from a feed
+set feed_pitch 50.0
+set supply_volts 0.7
+set slice_power 0.019
+
+# placement
+# registers are found by their module's name in the flat netlist, and column region c takes the
+# column registers of slices c and c+4
+set place_density 0.6
+set region_cells {
+  control {{^u_apb\.} {^u_bist\.} {^u_ctrl\.} {^u_perf\.} {^u_reset_}}
+  dispatcher {{^u_dispatch\.}}
+  collector {{^u_collect\.}}
+  column {{^g_column\[%d\]\.}}
+}
+set signal_layers M2-M7
+
+# scan
+set scan_chain_limit 400
+set scan_stripe_width 5.0
+set sync_first_stage {u_sync\.stage_q\[0\]}
