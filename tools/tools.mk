@@ -12,6 +12,9 @@ run_synthesis = THREADS=$(THREADS) SYNTH_LIBS="$(LIBS_SS) $(MACRO_LIBS)" SYNTH_L
 # one layout session: script, log, environment
 run_layout = $(3) $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null || { tail -30 $(2); exit 1; }
 
+# one four-state simulation: file list, top, seed, plusargs
+run_four_state = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed $(3) --threads 1 $(4)
+
 versions:
 	@$(SYNTHESIS) --version
 	@$(LAYOUT) -version
