@@ -6,8 +6,10 @@ The specification was reviewed before design work by reviewers who had no
 part in writing it and worked only from the requirements and the
 specification. They worked concrete cases through it step by step and
 recomputed its budgets. Findings R1 to R11 came from the first review and C1
-to C5 from a second reading of the revised specification. Each fix is now part
-of the Specification and the Interface documents.
+to C5 from a second reading of the revised specification. T1 to T3 are faults
+that the top-level testbench found in the RTL and that changed the design or
+the specification. Each fix is now part of the Specification and the
+Interface documents.
 
 Tests named below are runs of the top-level testbench (for example testbench
 run hazards) or the project's own scripts.
@@ -138,3 +140,27 @@ run hazards) or the project's own scripts.
      - The row index restarts at 0 with the first row of each job, and tlast
        is set on every beat.
      - testbench runs back_to_back and random
+   * - T1
+     - While a header waited in the input register for a hazard, the input
+       skid's second entry still accepted the next beat. Its word was written
+       only after the header was released, far past the bound of 5.
+     - high
+     - The second skid entry is removed, and s_axis_tready is low while a
+       held header waits, so no beat is accepted behind it.
+     - the testbench's exact-edge load check, in every run
+   * - T2
+     - A BIST start did not stop the stream at the packet boundary, so
+       packets were still taken while the test waited for the engine to
+       drain.
+     - high
+     - The next header waits in the input register with s_axis_tready low,
+       and STATUS[17] reads 1 while the stream is held for BIST.
+     - testbench run bist_traffic
+   * - T3
+     - An APB transfer whose setup phase fell before the pclk reset
+       synchronizer released never completed, and the bus hung.
+     - high
+     - apb_pready stays low until the release, and such a transfer then
+       completes. A transfer may start in the first pclk cycle after presetn
+       rises.
+     - testbench run reset_pclk

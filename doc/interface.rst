@@ -39,7 +39,8 @@ Engine ports
    * - s_axis_tready
      - out
      - 1
-     - low while rst_n is asserted or the stream is held
+     - low in reset (section Resets) and while a header waits in the input
+       register
    * - s_axis_tlast
      - in
      - 1
@@ -51,7 +52,7 @@ Engine ports
    * - m_axis_tvalid
      - out
      - 1
-     - low while rst_n is asserted
+     - low in reset (section Resets)
    * - m_axis_tready
      - in
      - 1
@@ -95,7 +96,7 @@ Engine ports
    * - apb_pready
      - out
      - 1
-     - low while presetn is asserted
+     - low in reset (section Resets) and while a crossing write waits
    * - apb_pslverr
      - out
      - 1
@@ -111,9 +112,10 @@ Engine ports
      - scan shift enable, held at 0 in functional operation
    * - scan_in, scan_out
      - in, out
-     - 108 each
-     - bit 12 s + c is chain c of slice s (bits 0 to 95), bit 96 + k is chain
-       k of the top
+     - 126 each
+     - bit 14 s + c is chain c of slice s (bits 0 to 111), bit 112 + k is
+       chain k of the top. Top chains 0 to 12 are in the clk domain and chain
+       13 (bit 125) in the pclk domain.
 
 APB4 has no pstrb or pprot here, and writes are full words.
 
@@ -141,6 +143,7 @@ stream order.
    * - 16
      - x buffer
      - WRITE_X: the buffer written. START_JOB: the buffer the job reads.
+       Ignored by WRITE_DESC and WRITE_VALUE.
    * - 31:24
      - address
      - first word or line (writes), first descriptor (START_JOB)
@@ -176,14 +179,17 @@ Bits 255:64 of descriptor and x beats are ignored. Data beat i (from 0) of a
 write goes to address + i modulo 256. A job covers descriptors address to
 address + count - 1, modulo 256.
 
-A multicast writes or starts all the slices it names in the same cycle. A job
-that follows a load in the stream reads the loaded data.
+A multicast writes the same addresses in each named slice's own memories, or
+starts the same range in each, and it reaches every named slice in the same
+cycle. A job that follows a load in the stream reads the loaded data.
 
 Load latency
 ------------
 
-A data beat accepted at the s_axis port at edge 0 is written into the slice
-SRAM at edge 4, when the stream is not held.
+Counting the edge at which a data beat is handshaken at s_axis as edge 1, its
+word is written into the slice SRAM at edge 4, three edges later. This holds
+for every accepted load word without exception, because no beat is accepted
+behind a header that waits.
 
 
 Result stream
@@ -208,9 +214,10 @@ Each finished row is one beat and one packet.
    * - m_axis_tlast
      - 1
 
-The row index restarts at 0 with each job, even when the job continues sums
-carried from the previous job on that slice. A job of at most 256 descriptors
-emits at most 256 rows, so the index never wraps.
+The row index is 8 bits wide and restarts at 0 with each job. A row whose sums
+began in one job and that is closed by a block of a later job is reported with
+the index of the later job. A job of at most 256 descriptors emits at most 256
+rows, so the index never wraps.
 
 Rows from one slice leave in the order that slice finishes them. When several
 slices have rows waiting, the collector takes them round-robin. Beyond that,
@@ -281,7 +288,7 @@ write-only registers return 0. Reserved bits read 0.
      - cycles from the first to the last retirement, inclusive, 0 if none
        (snapshot)
 
-With ROWS = 4, CONFIG reads 0x00000274. The STATUS and ERROR bits cross from
+With ROWS = 2, CONFIG reads 0x00000272. The STATUS and ERROR bits cross from
 the clk domain through one synchronizer each, so bits that change together can
 be seen in different reads.
 
@@ -289,11 +296,17 @@ Handshake
 ---------
 
 Reads and writes that stay in the pclk domain take no wait states, with
-apb_pready high in the access phase. Writes to ERROR, BIST_CTRL and
-PERF_CTRL cross to the clk domain by a four-phase request and acknowledge,
-and apb_pready stays low until the clk domain acknowledges. Such a write
-never completes while the clk domain is in reset. It completes, and takes
-effect, after the reset ends.
+apb_pready high in the access phase. A write to ERROR, BIST_CTRL or PERF_CTRL
+that sets any of the register's defined bits crosses to the clk domain by a
+four-phase request and acknowledge, and apb_pready stays low until the clk
+domain acknowledges. A write that sets none of them completes at once and has
+no effect.
+
+A crossing write issued while the clk domain is in reset waits, and it
+completes and takes effect normally after the reset ends. A clk reset that
+cuts a request before its acknowledge ends the write with apb_pslverr once the
+clk domain is out of reset. A BIST start cut in this way leaves BIST_STATUS
+reading aborted.
 
 BIST
 ----
@@ -305,31 +318,39 @@ input stream at the next packet boundary (s_axis_tready low, STATUS[17] set),
 waits until no slice has a running or pending job and the loads in flight
 have landed, and tests all 40 macros. It ends with BIST_STATUS done, the fail
 flags in BIST_FAIL0 and BIST_FAIL1, and the stream released. All SRAM
-contents are lost, so descriptors, values and x must be reloaded. BIST_STATUS[8]
-and the fail registers are valid only while BIST_STATUS reads done.
+contents are lost, so descriptors, values and x must be reloaded. The fail
+flags are cleared when the clk domain accepts a new start, and after an
+aborted run they read 0. BIST_STATUS[8] and the fail registers are valid only
+while BIST_STATUS reads done.
 
 A write to BIST_CTRL while BIST_STATUS reads busy does not cross to the clk
-domain. It completes without wait states, returns apb_pslverr and has no
-effect. A write of 0 to BIST_CTRL[0] has no effect.
+domain. It completes without wait states, returns apb_pslverr whatever its
+data, and has no effect.
 
 Performance counters
 --------------------
 
-The clk domain counts the block rows that all slices retire and the cycles
-from the first to the last cycle with a retirement, inclusive. A snapshot
-copies both counts into PERF_ROWS and PERF_CYCLES, and a clear sets both
-counts to zero. A write with both bits set only clears. The measured rate is
-4 PERF_ROWS / PERF_CYCLES multiply slots per cycle.
+The clk domain counts the block rows that all slices retire, empty blocks
+included, and the cycles from the first to the last cycle with a retirement,
+inclusive. Both counters wrap at 2\ :sup:`32`. A snapshot copies both counts
+into PERF_ROWS and PERF_CYCLES. A clear sets the counters and the snapshot
+registers to zero, so PERF_ROWS and PERF_CYCLES read 0 after a clear alone. A
+write with both bits set only clears. A clk reset clears the counters but
+keeps the last snapshot. The measured rate is 4 PERF_ROWS / PERF_CYCLES
+multiply slots per cycle.
 
 
 Ordering and holds
 ==================
 
-A packet that must wait keeps its header in the input register, and the stream
-stalls with s_axis_tready low. The dispatcher decides from its job records. A
-record is set when the dispatcher issues a start and cleared by that slice's
-job_done, which comes when the job's last SRAM read has been issued. A held
-packet also holds the packets behind it, whichever slices they name.
+A packet that must wait is handshaken normally, and its header is held in the
+input register. s_axis_tready is low in every cycle in which the input
+register holds a header that has not been taken, from the cycle after its
+handshake until it is released, so no beat is accepted behind a held header.
+The dispatcher decides from its job records. A record is set when the
+dispatcher issues a start and cleared by that slice's job_done, which comes
+when the job's last SRAM read has been issued. A held packet also holds the
+packets behind it, whichever slices they name.
 
 .. list-table::
    :header-rows: 1
@@ -358,10 +379,15 @@ packet also holds the packets behind it, whichever slices they name.
        and a slice with a full queue stops issuing blocks. No row is lost or
        repeated, and each slice's order is kept.
    * - BIST start during traffic
-     - the stream stops at the next packet boundary, running and pending jobs
-       finish their reads and loads land before the test starts. The stream
-       is held until BIST ends, and results of finished jobs still leave on
-       m_axis.
+     - the stream stops at the next packet boundary, where the next header
+       waits in the input register and STATUS[17] reads 1. Running and
+       pending jobs finish their reads and loads land before the test starts.
+       The stream is held until BIST ends, and results of finished jobs still
+       leave on m_axis.
+   * - malformed header meeting a job-record hold
+     - dropped at once without waiting
+   * - malformed header meeting a BIST hold
+     - waits like any other header until BIST ends
    * - ERROR write-one-to-clear in the same cycle as a new error of that bit
      - the error stays set
    * - APB write to ERROR, BIST_CTRL or PERF_CTRL during a clk reset
@@ -377,6 +403,13 @@ A malformed packet sets a sticky bit in ERROR. The host must reload the target
 range after any error. Beats that are discarded are still accepted on the
 port.
 
+A header is checked in a fixed order, and only the first fault found sets its
+bit. The opcode is checked first, so an unknown opcode sets bit 0 alone. The
+fields come next for every known opcode, START_JOB included, and a fault there
+sets bit 1 alone. The length against tlast is checked last and sets bit 2. A
+count above 256 is never truncated, so a header with a count of 300 starts no
+job and writes nothing.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 10 56
@@ -387,7 +420,7 @@ port.
    * - unknown opcode
      - 0
      - the packet is discarded up to and including its tlast
-   * - slice mask 0, or count 0 or above 256, with a known opcode
+   * - slice mask 0, or count 0 or above 256
      - 1
      - the packet is discarded up to and including its tlast
    * - bad header with tlast set
@@ -396,14 +429,17 @@ port.
    * - START_JOB header without tlast
      - 2
      - no job starts, and beats are discarded up to and including tlast
-   * - write with tlast before the last data beat
+   * - write header with tlast set
+     - 2
+     - nothing is written
+   * - write with tlast on a data beat before the last
      - 2
      - each data beat up to and including the tlast beat is written, and
-       the command ends there. A header with tlast writes nothing.
+       the command ends there
    * - write whose last data beat lacks tlast
      - 2
      - all count beats are written, and later beats are discarded up to and
-       including tlast
+       including tlast, even those that look like headers
 
 A write with a good header is held like any other write before its data beats
 are taken, whatever faults its length later shows.
@@ -428,21 +464,30 @@ behind it is in reset.
        was presented and not taken is lost. SRAM contents are kept, except
        words whose beat was accepted within the four cycles before rst_n
        asserted, which may or may not be written. A BIST run in progress ends,
-       and BIST_STATUS reads aborted. The first edge after the synchronizer
-       releases can accept a beat.
+       and BIST_STATUS reads aborted. The clk logic leaves reset together with
+       the slices, so s_axis_tready rises after the fourth clk edge that
+       follows the rise of rst_n, and the first beat can be accepted at the
+       fifth.
    * - presetn
-     - apb_pready drops at once and the register file resets (BIST_STATUS
-       idle, fail flags 0). The streams and jobs carry on. A BIST run in the
-       clk domain completes and holds the stream until it ends, but it is not
-       reported. A write that was crossing to the clk domain when presetn
-       asserted may or may not take effect.
+     - apb_pready drops at once and stays low until the pclk reset
+       synchronizer releases, two pclk edges after presetn rises. The
+       register file resets (BIST_STATUS idle, fail flags 0). A transfer may
+       start in the first pclk cycle after presetn rises, and a transfer
+       whose setup phase falls before the release completes once the logic is
+       out of reset. The streams and jobs carry on. A BIST run in the clk
+       domain completes and holds the stream until it ends, but it is not
+       reported, so a new start may wait up to about 2,600 clk cycles for it.
+       A write that was crossing to the clk domain when presetn asserted may
+       or may not take effect.
 
 
 Slice ports
 ===========
 
-All slice pins are on the north edge. The inputs are registered at the
-boundary, and the outputs are driven from registers.
+All slice pins are on the north edge. The outputs are driven from registers.
+The inputs are registered at the boundary, except test_mode, scan_en and
+scan_in. rst_n is registered once more in the slice, so the slice ignores its
+other inputs until the second edge after rst_n rises.
 
 .. list-table::
    :header-rows: 1
@@ -471,11 +516,11 @@ boundary, and the outputs are driven from registers.
      - scan shift enable
    * - scan_in
      - in
-     - SCAN_CHAINS
+     - SCAN_CHAINS (14)
      - chain inputs
    * - scan_out
      - out
-     - SCAN_CHAINS
+     - SCAN_CHAINS (14)
      - chain outputs, 0 in the RTL and driven by the stitched chains in the
        netlist
    * - ld_valid
@@ -518,20 +563,21 @@ boundary, and the outputs are driven from registers.
    * - job_retire
      - out
      - 3
-     - block rows sent to the multiplier array this cycle, 0 to ROWS
+     - block rows sent to the multiplier array this cycle, 0 to ROWS, empty
+       blocks included
    * - res_valid
      - out
      - 1
      - a finished row, at most one per cycle, sent only while a credit is
-       held
+       held. Reset to 0.
    * - res_row
      - out
      - 8
-     - row index within the job
+     - row index within the job, not reset
    * - res_data
      - out
      - 128
-     - four FP32 sums, row r in bits 32r+31:32r
+     - four FP32 sums, row r in bits 32r+31:32r, not reset
    * - res_credit
      - in
      - 1

@@ -5,15 +5,17 @@ Sparse matrix-vector engine specification
 The engine multiplies a bitmap-blocked sparse matrix by a dense vector. It is
 built in ASAP7 for a 0.9 GHz core clock (1.111 ns) as eight copies of one
 hardened slice, ``spmv_slice``, under a top level, ``spmv_engine``. Each slice
-works from resident descriptors, values and vector, and retires one
-nonempty 4x4 block per cycle. The top decodes command packets from a 256-bit
+works from resident descriptors, values and vector, and retires ROWS/4
+nonempty 4x4 blocks per cycle, one block every two cycles at the built value
+ROWS = 2. The top decodes command packets from a 256-bit
 AXI4-Stream, gathers finished rows into a 128-bit AXI4-Stream, and holds the
 APB register file and the memory BIST controller.
 
 The planned size is 26,000 cells for each slice and 14,000 for the top-level
 logic, 222,000 in all, with five SRAM macros in each slice and 40 in the
-engine. The two levels are the sign-off levels, and their module names are
-used unchanged in design files, sign-off configurations and pending keys.
+engine. The counts reached by synthesis are given in section Size. The two
+levels are the sign-off levels, and their module names are used unchanged in
+design files, sign-off configurations and pending keys.
 
 Ports, command packets, registers and the behaviour seen at them are given in
 the Interface document.
@@ -46,7 +48,7 @@ its nonzeros packed as BF16, row-major in ascending bitmap position.
      - the block closes a row of blocks, and its four sums leave the slice
    * - 63:37
      - reserved
-     - written as zero, ignored
+     - written as zero, stored and not used
 
 The k-th set bit of the bitmap, counted from bit 0, is packed value k and is
 stored at value index v = value_offset + k, taken modulo 4,096. The value
@@ -77,7 +79,8 @@ Inputs
 ------
 
 A BF16 input whose exponent field is zero (a zero or a subnormal) is read as
-a zero of the same sign.
+a zero of the same sign. An infinity times a subnormal therefore gives the
+quiet NaN.
 
 Products
 --------
@@ -160,17 +163,20 @@ after reset and after each row end, and each block adds its row sum to it.
 At a block with row_end set, the emitted value for row r is the updated sum
 acc\ :sub:`r` + s\ :sub:`r`, and the accumulator then returns to +0.0. A block
 with an empty bitmap and row_end set emits the current sums, which lets an
-empty row of blocks be reported.
+empty row of blocks be reported. An accumulator can hold -0.0 only after a
+negative sum below 2\ :sup:`-126` has been flushed, and an empty block then
+leaves it at -0.0.
 
 The accumulators carry across jobs. A job may end without a row end, and the
 next job on that slice continues the same sums. The result word carries row r
 in bits 32r+31:32r.
 
 The accumulator loop is a single-cycle FP32 add and is the slice's hardest
-timing path. If it cannot close within 5% of the period at the slow corner,
-each row gets two interleaved accumulators (even and odd blocks, summed at row
-end). That changes the sum order, and this section and the reference model
-change with it before any RTL follows.
+timing path. The specification allowed two interleaved accumulators per row
+(even and odd blocks, summed at row end) had the loop missed 5% of the period
+at the slow corner. The placed slice closes it with about 48 ps of slack (run
+record Accumulator loop: one accumulator per block row), so the single
+accumulator stands.
 
 
 Slice
@@ -190,54 +196,91 @@ The top uses that pulse to release the job's memories.
 Pipeline
 --------
 
-A block passes the following stages in order. Cycle counts are given only
-where they are fixed by the design.
+The slice input register samples job_start at edge 0, and cycle n is the
+clock period that follows edge n. The table gives the cycle in which a
+job's first block holds each stage at ROWS = 2, with every queue empty and the
+result path free. A later block follows its predecessor by the issue interval
+of ROWS/4 blocks per cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 12 88
 
-   * - Stage
-     - Function
-   * - slice input registers
-     - register all ld\_\*, job\_\*, bist\_\*, res_credit and rst_n inputs at
-       the boundary
-   * - job queue
-     - holds the running and the pending job
-   * - descriptor fetch
-     - issues one descriptor read per cycle while the descriptor FIFO (depth
-       4) has room for all reads in flight. The read data is captured two
-       cycles after the address and pushed with three tags: first block of
-       job, last block of job, and the job's x buffer.
-   * - request stage
-     - pops one descriptor per cycle, forms the popcount and the prefix sums of
-       the bitmap, and issues the x read (word col_block of the job's buffer)
-       and any value line reads the block needs
-   * - block delay
-     - carries each block for a fixed number of cycles, so that it meets the
-       value window as left by the reads issued up to and including the
-       block's own.
-       A line read at cycle t is in the window at cycle t+3.
-   * - aligner
-     - rotates the 32-lane value window so that the block's first value is in
-       lane 0
-   * - crossbar
-     - steers packed value prefix(p) = popcount(bitmap[p-1:0]) to dense
-       position p when bit p is set, and marks the position absent otherwise
-   * - row issue
-     - sends ROWS block rows per cycle to the multiplier array, in order and
-       across block boundaries. Each row carries its block's four x values, its
-       row number, the row_end flag and the first-block-of-job flag.
-   * - multiplier array
-     - ROWS x 4 BF16 multipliers in two stages. Absent positions give -0.0.
-   * - adder tree
-     - two FP32 adder levels per row, each of which may be pipelined
-   * - accumulators
-     - one single-cycle FP32 add loop per block row. At the last row of a
-       row_end block the four sums are gathered into one 128-bit result with
-       the job's row index.
-   * - result queue
-     - four entries, sent to the top under credit flow control
+   * - Cycle
+     - Stage
+   * - 0
+     - job_start in the slice input register. The job queue holds the running
+       and the pending job.
+   * - 1
+     - descriptor read issued
+   * - 2
+     - descriptor address register
+   * - 3
+     - descriptor SRAM read
+   * - 4
+     - descriptor captured, its popcount, line span and next line formed, and
+       the block pushed into the descriptor FIFO with its tags (first block
+       of job, last block of job, x buffer)
+   * - 5
+     - request stage. The block is popped, and its x read and any value line
+       reads are issued.
+   * - 6
+     - value and x address registers. job_done is high at the pin when the
+       block is the job's last.
+   * - 7
+     - value and x SRAM read
+   * - 8
+     - line and x word captured
+   * - 9
+     - value window updated
+   * - 10
+     - aligned values and prefix sums
+   * - 11
+     - crossbar register, dense 4x4 block with absent positions marked
+   * - 12
+     - block slot of row issue
+   * - 13
+     - row-issue register, block rows 0 and 1 at the multiplier inputs
+   * - 14
+     - block rows 2 and 3 at the multiplier inputs, job_retire reads 2 at
+       the pin for rows 0 and 1
+   * - 15, 16
+     - products of rows 0 and 1, then of rows 2 and 3. job_retire reads 2 in
+       cycle 15 for rows 2 and 3.
+   * - 19, 20
+     - row sums of rows 0 and 1, then of rows 2 and 3
+   * - 21
+     - accumulator output, the four sums gathered into one result with the
+       job's row index
+   * - 22
+     - result queue
+   * - 23
+     - res_valid at the pin
+
+The descriptor fetch issues one read per cycle while the descriptor FIFO
+(depth 5) has room for every read in flight. A line read issued by the
+request stage in cycle t is in the value window in cycle t+4.
+
+Cycles 0 to 11 are the same for every value of ROWS. Below ROWS = 4 the block
+slot and the row-issue register follow the crossbar, so rows 0 and 1 reach
+the multipliers two cycles later than at ROWS = 4, and at ROWS = 2 rows 2 and 3
+follow one cycle after them. job_retire, the products and the row sums move
+by the same two or three cycles, and the accumulator output, the result queue
+and res_valid by three. At ROWS = 4 the crossbar register feeds the
+multipliers in cycle 11, and res_valid rises in cycle 20.
+
+The aligner rotates the 32-lane value window so that the block's first value
+is in lane 0. The crossbar then steers packed value prefix(p) =
+popcount(bitmap[p-1:0]) to dense position p when bit p is set, and marks the
+position absent otherwise. Row issue sends ROWS block rows per cycle to the
+multiplier array, in order and across block boundaries, each with its block's
+four x values, its row number, the row_end flag and the first-block-of-job
+flag.
+
+The multiplier array has ROWS x 4 BF16 multipliers in two stages, and absent
+positions give -0.0. The adder tree has two FP32 adder levels per row of two
+cycles each, and each block row has one single-cycle accumulator. The result
+queue holds four entries and sends them to the top under credit flow control.
 
 Value fetch
 -----------
@@ -248,30 +291,33 @@ block needs one that is not in the window, and the first block of every job
 treats the window as empty, so a matrix reloaded between jobs is always read
 afresh. A block of at most 16 values spans at most two lines. With values in
 block order, each block after the first of a job needs at most one new line,
-so the slice keeps one block per cycle. A block that needs two new lines holds
-the request stage for one extra cycle. An empty block reads no line.
+so the slice keeps its full rate. A block that needs two new lines holds the
+request stage for one extra cycle, which costs one cycle for every job whose
+first block spans two lines. An empty block issues no x read and no value
+read.
 
-The request stage pops a descriptor only while the result path has room. The
-entries in the result queue plus the row_end blocks between the request stage
-and the queue must stay below the queue depth of four, so the queue cannot
-overflow and a stalled result stream stops the slice without loss.
+The request stage pops a row_end block only while the result path has room.
+Such a block reserves a result queue entry from the request stage until its
+row is sent, from cycle 5 to cycle 22 at ROWS = 2. With four entries, at most
+four row_end blocks pass the request stage in any 18 consecutive cycles, so
+the queue cannot overflow and a stalled result stream stops the slice without
+loss. At ROWS = 2, where a block passes every second cycle, rows of at least
+three blocks never meet this limit.
 
 Row issue and ROWS
 ------------------
 
 ROWS, the number of block rows the multiplier array takes per cycle, is the
-sizing parameter. It may be 2, 3 or 4 and is planned at 4, where a whole block
-issues in one cycle. It is set in ``spmv_slice_pkg``, so the top instantiates
-the slice without overrides.
+sizing parameter. It may be 2, 3 or 4 and is set to 2 in ``spmv_slice_pkg``,
+so the top instantiates the slice without overrides. The choice is derived in
+section Size.
 
 Below 4, the request stage is held to ROWS/4 blocks per cycle on average by a
 token bucket. At ROWS = 2 each block issues over two cycles. At ROWS = 3 a
 block issues over four-thirds of a cycle on average, so a cycle can carry rows
-of two blocks (the last row of one and the first two of the next, or the last
-two and the first). Each row keeps its
-block's x values and flags, and the accumulators take each row as it
-arrives. The slice then retires ROWS/4 blocks per cycle, and throughput scales
-in proportion.
+of two blocks. Each row keeps its block's x values and flags, and the
+accumulators take each row as it arrives. job_retire counts every block row
+sent to the multipliers, empty blocks included.
 
 Load port and read paths
 ------------------------
@@ -294,8 +340,8 @@ Clock gating
 ------------
 
 One clock gate (``spmv_clock_gate``) covers the arithmetic pipeline registers.
-It is enabled while a job is running or any block is in flight, and test_mode
-drives its test enable.
+It is enabled while a job is running or any block is in flight. test_mode
+drives its test enable straight from the slice pin.
 
 
 Memories
@@ -324,7 +370,9 @@ Memories
 
 The macros are single-port, each sits behind a wrapper (``sram_256x64``,
 ``sram_256x128``) and a BIST collar, and each has its pins on M4 along one side
-edge. The x buffers ping-pong under the host's control. Jobs alternate the
+edge. A macro's instance path is ``<slice>.u_<name>.g_sram.u_sram.u_macro``
+(for example ``u_slice5.u_val1.g_sram.u_sram.u_macro``). Contents are
+undefined until the first write. The x buffers ping-pong under the host's control. Jobs alternate the
 buffer they name, and the next vector loads into the other buffer while a job
 runs.
 
@@ -368,12 +416,18 @@ been started cannot look idle. The records decide which commands must wait
 Load path
 ---------
 
-A load word passes four registers from the input port to the SRAM: the input
-register, the column register in the strip above the target slice's column,
-the slice input register, and the SRAM write itself. The top has one column
-register set per slice column, and column c serves slices c and c+4. Decode
-and dispatch state act between the input register and the column registers,
-on a path of at most about 300 um.
+A load word passes four registers from the input port to the SRAM. The edge
+at which the beat is handshaken at s_axis is edge 1 and loads the input
+register. The column register in the strip above the target slice's column
+takes the word at edge 2, the slice input register at edge 3, and the SRAM
+writes it at edge 4. This holds for every accepted load word, because no beat
+is accepted behind a header that waits (Interface, section Ordering and
+holds). The top has one column register set per slice column, and column c
+serves slices c and c+4. Decode and dispatch state act between the input
+register and the column registers, on a path of at most about 300 um.
+Synthesis must keep the four column register sets as separate registers,
+because merging the copies would undo the split of the fan-out to the slice
+columns.
 
 Result path
 -----------
@@ -395,7 +449,7 @@ Cycle budgets
      - Used
      - Allowed
      - Spare
-   * - input port to slice SRAM write
+   * - handshake edge to slice SRAM write, both counted
      - 4 edges
      - 5 edges
      - 1
@@ -411,31 +465,69 @@ derivation here.
 Throughput
 ==========
 
-At ROWS = 4 each slice retires one block per cycle, which is 16 multiply
-slots, so the eight slices offer 8 x 16 = 128 slots per cycle. In general the
-array offers 32 x ROWS slots per cycle.
+Each slice retires ROWS/4 blocks of 16 multiply slots per cycle, so the array
+offers 32 x ROWS slots per cycle. At ROWS = 2 that is 8 x 4 x 2 = 64 slots per
+cycle.
 
 The result stream carries one row per cycle for the whole engine. With B
 nonempty blocks in a row of blocks on average, each slice produces one result
 every B blocks, and the port limits the engine to B blocks, or 16 B slots, per
-cycle. The sustained rate is therefore 16 x min(8, B) slots per cycle at ROWS
-= 4, and min(32 ROWS, 16 B) in general. Full rate needs rows of at least eight
+cycle. The sustained rate is therefore min(32 x ROWS, 16 x B) slots per cycle,
+which is min(64, 16 x B) at ROWS = 2. Full rate needs rows of at least four
 nonempty blocks.
 
 The workload run of the top-level testbench measures the rate with all data
 resident and all eight slices started together, on rows of about twelve
 blocks. It prints ``FIGURE mult_slots_per_cycle N``, where N is four times the
 block rows retired by all slices divided by the cycles from the first to the
-last retirement, inclusive. The bar is 126 at ROWS = 4 and scales with ROWS. A
-256-block job on each slice is 32,768 slots, which at 126 per cycle allows
-260 cycles against the ideal 256. The bar therefore accepts a few cycles of
-start-up skew and no steady loss (one lost cycle in sixteen would give 120).
+last retirement, inclusive. The bar is 126 x ROWS / 4, which is 63 at ROWS = 2,
+and the testbench takes ROWS from the CONFIG register. A 256-block job on each
+slice is 32,768 slots, which at 63 per cycle allows 520 cycles against the
+ideal 512. The bar therefore accepts a few cycles of start-up skew and no
+steady loss (one lost cycle in sixteen would give 60.2).
 
 The performance counters measure the same quantity in hardware. PERF_ROWS
 counts the block rows that all slices send to their multiplier arrays (the sum
 of the slices' job_retire outputs), and PERF_CYCLES counts the cycles from the
 first to the last cycle with a retirement, inclusive. The rate is 4 PERF_ROWS /
 PERF_CYCLES.
+
+
+Size
+====
+
+Trial synthesis of the slice at ROWS = 2, 3 and 4 (run record Trial synthesis
+and the choice of ROWS) found no value near the estimate of 26,000 cells,
+because the four accumulators and the FP32 adders cost the same at every
+ROWS. ROWS = 2 came
+nearest and is the built value, and throughput and the workload bar follow it
+in proportion. The tree adders were then given a compact single-path core,
+since their two-cycle budget does not need the accumulator's fast two-path
+adder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Estimate (cells)
+     - Synthesized (cells)
+     - Flops
+   * - spmv_slice, ROWS = 2, compact tree adder
+     - 26,000
+     - 28,215
+     - 5,267
+   * - spmv_engine, own logic in the strip
+     - 14,000
+     - 14,957
+     - 4,798
+   * - engine, 8 slices and the strip
+     - 222,000
+     - 240,677
+     -
+
+The slice is 8.5% and the strip 6.8% above its estimate. Both stay well
+inside the cells bound of section Sign-off levels.
 
 
 Clocks, resets and modes
@@ -487,8 +579,14 @@ synchronizer in their domain (``spmv_reset_sync``). The synchronizer flops
 are the only flops with an asynchronous clear (DFFASRHQNx1). They are left off
 the scan chains and bypassed in test_mode. All other flops take a
 synchronous reset from their domain's synchronizer, and flops in the datapath
-that need no reset go without one. The slices take their reset registered
-from the top and register it once more inside.
+that need no reset go without one. Among them are the slice's res_row and
+res_data registers, while res_valid is reset.
+
+The slices take their reset registered from the top and register it once
+more inside, so a slice ignores its inputs until the second edge after its
+rst_n pin rises. The top's own clk logic therefore stays in reset for two
+edges after its synchronizer releases, and it leaves reset together with the
+slices.
 
 A synchronous reset acts only at the next edge, so each handshake output
 (s_axis_tready, m_axis_tvalid, apb_pready) is gated by its domain's
@@ -512,22 +610,24 @@ Memory BIST
 BIST runs March C- at the core clock on all 40 macros in parallel, with the
 elements up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up
 (r0). All data bits of a word take the same value. That is 10 operations a
-word and 10 x 256 = 2,560 accesses. A collar compares read data two cycles
-after the access and sets a sticky fail flag for its macro. Macro m of slice s
-is reported as macro 5 s + m, with m = 0 for desc, 1 val0, 2 val1, 3 xbuf0 and
-4 xbuf1.
+word and 10 x 256 = 2,560 accesses. The BIST controller drives each access
+into the slice input registers at edge k, the macro samples it at edge k+1,
+and for a read the collar compares the data and sets its sticky fail flag at
+edge k+2. Macro m of slice s is reported as macro 5 s + m, with m = 0 for
+desc, 1 val0, 2 val1, 3 xbuf0 and 4 xbuf1.
 
 A start from APB stops the input stream at the next packet boundary, waits
-until all job records are clear and the loads in flight have landed, and then
-raises the BIST select, clears the fail flags and runs the sequence. At the
+until the engine is quiet (no job records, no loads in flight), and then
+clears the fail flags, raises the BIST select and runs the sequence. At the
 end it lowers the select and releases the stream. Memory contents are lost.
 
-The run is counted from the cycle the clk domain accepts the start to the
-cycle the done status is set. On an idle engine that is the 2,560 accesses
-plus a few tens of cycles for the load drain, the flag clear, the broadcast
-registers and the two-cycle compare, about 2,600 cycles against the bound of
-16,000. Under traffic the wait for a packet boundary and for running jobs
-comes first, and its length depends on the host and on result back-pressure.
+From the edge that samples the start while the engine is quiet to the edge
+that sets the done status, a run takes 2,584 cycles: 8 to settle, the 2,560
+accesses and 16 to drain the compares. The dispatcher registers its quiet
+signal, so a start on an idle engine takes about 2,585 cycles, against the
+bound of 16,000. Under traffic the wait for a packet boundary and for running
+jobs comes first, and its length depends on the host and on result
+back-pressure.
 
 Scan
 ----
@@ -536,19 +636,18 @@ All flops but the reset synchronizers are replaced by scan flops (SDFH, whose
 QN output inverts the data at each stage of a chain). Chains are stitched by
 location after global placement. They hold at most 400 flops, belong to one
 clock domain, and never cross a slice boundary. Clock gates take test_mode on
-their test enable.
+their test enable. test_mode, scan_en and scan_in are the slice inputs that
+are not registered at the boundary.
 
-A slice has about 4,000 flops, all in the clk domain. Ten chains would be the
-minimum, and SCAN_CHAINS = 12 allows 4,800, which leaves 20% for growth. The
-number is fixed from the trial netlist's flop count, and the slice's scan
-ports are declared in its RTL.
+The slice's flops are all in the clk domain. The trial netlist at ROWS = 2 had
+5,579, which needs 14 chains of at most 400, so SCAN_CHAINS = 14. With the
+compact tree adder the slice has 5,267 flops, about 376 a chain.
 
-The top-level logic has about 4,500 flops. Most of them are in the eight
-result FIFOs (8 x 2 x 136 = 2,176) and the four column register sets (about
-1,150), and about 200 are in the pclk domain. Eleven clk chains and one pclk
-chain hold 4,400 and 400, so TOP_SCAN_CHAINS = 12 leaves little room and is
-fixed from the trial netlist in the same way. The top's scan_in and scan_out
-carry the 96 slice chains and the top's chains.
+The top's own logic has 4,798 flops, about 205 of them in the pclk domain. It
+has 13 clk chains, which hold about 353 flops each, and one pclk chain, so
+TOP_SCAN_CHAINS = 14. The top's scan_in and scan_out are 8 x 14 + 14 = 126
+bits wide and carry every chain of both levels, in the order given in
+Interface, section Engine ports.
 
 
 Floorplan
@@ -569,36 +668,35 @@ that holds no logic is at most 12 um wide. The slice routes on M1 to M5.
 
 Utilization is standard-cell area (taps, clock tree and repair buffers
 included, fill excluded) over the core area less the SRAM footprints and
-halos. It must be 54% on the routed layout. The first outline is sized as
-follows.
+halos. It must be 54% on the routed layout. Scan, tree, hold buffers at the
+498 SRAM inputs and timing repair add 8 to 24% to a placed netlist in this
+kit, so each outline below allows 20%.
+
+The first outline, 115 x 111 um, was sized for the estimate of 26,000 cells
+(3,200 um\ :sup:`2`, 3,900 with growth). The trial netlist placed 4,521
+um\ :sup:`2` of cells and taps in it, 60.5% before any growth, so the first
+full pass uses a larger outline derived from that placed area. These are
+first-pass values. The outline fixed at RTL freeze comes from the routed
+growth that this pass measures.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Item
+   * - Slice, first pass
      - Area (um\ :sup:`2`)
-   * - 4,000 scan flops x 0.36
-     - 1,440
-   * - 22,000 other cells x 0.08
-     - 1,760
-   * - netlist (26,000 cells)
-     - 3,200
-   * - with 20% for scan, tree, hold buffers, repair and taps
-     - 3,900
-   * - free area at 54% (3,900 / 0.54)
-     - 7,200
+   * - cells and taps of the trial netlist, placed
+     - 4,521
+   * - with 20% for tree, hold buffers and repair
+     - 5,425
+   * - free area at 54% (5,425 / 0.54)
+     - 10,047
    * - SRAM: 3 x 16.72 x 42.0 + 2 x 16.72 x 84.0
      - 4,916
    * - halos and narrow gaps
-     - about 650
-   * - core, 115 x 111 um
-     - 12,765
-
-Scan, tree, hold buffers at the 498 SRAM inputs and timing repair add 8 to 24%
-to a netlist in this kit, so 20% is taken for the first outline. The first
-full pass measures the real growth, and the outline fixed at RTL freeze comes
-from it.
+     - about 400
+   * - core, 2407 sites by 437 rows, 129.98 x 117.99 um
+     - 15,336
 
 Top
 ---
@@ -611,24 +709,27 @@ ports on the west edge, and clk enters at the southwest corner, where the
 tile's clock spine ends. Channels between slices carry only repeaters and the
 clock tree and are at most 12 um wide.
 
+The top outline follows from the slice outline, and its first-pass values
+are given below. Channels are whole sites and rows.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Dimension
+   * - Top, first pass
      - um
-   * - width: 4 slices x 115 + 3 channels x 12
-     - 496
-   * - height: 2 slices x 111 + 1 channel x 12
-     - 234
-   * - north strip
-     - 26
+   * - width: 4 slices x 129.98 + 3 channels x 11.99 (222 sites)
+     - 555.88
+   * - height: 2 slices x 117.99 + 1 channel x 11.88 (44 rows)
+     - 247.86
+   * - north strip, 96 rows
+     - 25.92
    * - total height
-     - 260
+     - 273.78
 
-The strip is about 12,900 um\ :sup:`2`. The top's 14,000 cells take about
-2,400 um\ :sup:`2` (4,500 flops x 0.36 + 9,500 other cells x 0.08), or 2,900
-with 20% growth, which leaves room for repeaters and the crossing buses.
+The strip is about 14,400 um\ :sup:`2`. The top's 14,957 cells take about
+2,540 um\ :sup:`2` (4,798 flops x 0.36 + 10,159 other cells x 0.08), or
+3,050 with 20% growth, which leaves room for repeaters and the crossing buses.
 
 The top routes on M1 to M7 and uses M6 and M7 over the slices, where the
 lower row's load and result buses cross the upper row. M8 and M9 carry power.
@@ -710,10 +811,10 @@ the func and mbist modes.
 Slice ports
 -----------
 
-Every slice port is registered on the slice side, so each boundary path is a
-wire from the top's logic to a slice register, or from a slice register to the
-top's logic. The
-slice is constrained with 400 ps of input delay and 600 ps of output delay
+Every functional slice port is registered on the slice side, so each boundary
+path is a wire from the top's logic to a slice register, or from a slice
+register to the top's logic. The test inputs (section Scan) are the
+exception. The slice is constrained with 400 ps of input delay and 600 ps of output delay
 against the mean clock arrival. That leaves 711 ps inside the slice from an
 input pin to its register and 511 ps from a register to an output pin, both
 far more than a short wire needs. The top side then has the following budget
@@ -773,11 +874,13 @@ Sign-off levels
      - at most 25%
    * - throughput goal
      -
-     - mult_slots_per_cycle at least 126 at ROWS = 4
+     - mult_slots_per_cycle at least 63 at ROWS = 2
 
 The cells bound is twice each level's estimate, because synthesis settings
-alone move the count by half. The estimate itself is held by the trial count
-against 26,000 and 14,000 cells. The outline joins the limits as a goal on
+alone move the count by half. The estimate itself is held by the synthesized
+counts of section Size. The limits still state the throughput bar for ROWS =
+4 (126), so that goal is listed as pending until the limit follows the built
+ROWS. The outline joins the limits as a goal on
 die area at RTL freeze. Utilization, insertion delay, skew, SLVT share, SRAM
 path slack, BIST cycles, scan chains and flat timing across the hierarchy are
 measured by the project's own scripts.

@@ -54,3 +54,33 @@ Where the cells go at ROWS = 4 (trial synthesis of the arithmetic units alone):
 accumulators of about 1,570, about 25,900 cells. The tree adders reuse the
 accumulator's fast two-path core, which the tree's two-cycle budget does not
 need, so a compact tree adder is the next area step.
+
+After the tree adders moved to a compact single-path core (commit 1b82b61),
+the slice synthesized to 28,215 cells at ROWS = 2, with 5,267 flops, 22,941
+logic cells and 3,933 um2 of standard cells (``make synth-slice``). The 14
+chains then hold about 376 flops each.
+
+The top level, synthesized with the slice's placed views as a hardened block
+(commit 494996e, ``make synth-top``), holds 14,957 cells of its own logic
+against the estimate of 14,000, with 4,798 flops: 13 clk chains of about 354
+flops and one pclk chain of 200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Flops
+   * - spmv_slice (ROWS = 2)
+     - 26,000
+     - 28,215
+     - 5,267
+   * - spmv_engine, own logic
+     - 14,000
+     - 14,957
+     - 4,798
+   * - engine, 8 slices and the top
+     - 222,000
+     - 240,677
+     - 46,934
