@@ -153,15 +153,17 @@ module spmv_apb
     endcase
   end
 
-  // transfers, decoded in the setup phase
-  logic        setup;
+  // transfers
+  logic        decode;
   logic        finish;
   logic        cut_q;
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
 
-  assign setup = apb_psel & ~apb_penable;
+  // a transfer is decoded in its setup phase, or in its access phase when the setup fell while the
+  // register file was still in reset. That access phase then takes one wait state.
+  assign decode = apb_psel & ~pready_q & (wait_q == '0) & ~cut_q;
   assign finish = apb_psel & apb_penable & pready_q;
 
   always_ff @(posedge pclk) begin
@@ -176,7 +178,7 @@ module spmv_apb
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
     end
-    else if (setup) begin
+    else if (decode) begin
       pready_q <= 1'b1;
       pslverr_q <= ~mapped;
       prdata_q <= apb_pwrite ? 32'd0 : read_data;
@@ -231,7 +233,7 @@ module spmv_apb
       error_mask <= '0;
       perf_cmd <= '0;
     end
-    else if (setup && apb_pwrite) begin
+    else if (decode && apb_pwrite) begin
       if (offset == REG_ERROR && apb_pwdata[2:0] != 3'd0) begin
         error_mask <= apb_pwdata[2:0];
       end

@@ -44,9 +44,26 @@ module spmv_collect_fifo #(
   assign head_valid = used_q != '0;
   assign head_data = entry_q[read_q];
 
+  // checks begin at the first reset, since the state before it is unknown. The flag feeds
+  // assertions only, and takes a plain always because its initial block is a second writer.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & rst_n;
+
   // the slice sends only with a credit, so a full queue is never pushed
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(push && used_q == (POINTER + 1)'(DEPTH)));
       assert (!(pop && used_q == '0));
     end

@@ -31,42 +31,26 @@ module spmv_dispatch
   input  logic [2:0]        error_clear_mask
 );
 
-  // input skid
-  logic         a_valid_q;
-  logic         a_last_q;
-  logic [255:0] a_data_q;
-  logic         b_valid_q;
-  logic         b_last_q;
-  logic [255:0] b_data_q;
+  // input register
+  logic         input_valid_q;
+  logic         input_last_q;
+  logic [255:0] input_data_q;
+  logic         input_free;
   logic         take;
-  logic         consume;
-  logic         a_free;
-
-  assign s_axis_tready = rst_n & ~b_valid_q;
-  assign take = s_axis_tvalid & s_axis_tready;
-  assign a_free = ~a_valid_q | consume;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_valid_q <= 1'b0;
-      b_valid_q <= 1'b0;
+      input_valid_q <= 1'b0;
     end
-    else begin
-      if (a_free) begin
-        a_valid_q <= b_valid_q | take;
-      end
-      b_valid_q <= b_valid_q ? ~a_free : take & ~a_free;
+    else if (input_free) begin
+      input_valid_q <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (a_free) begin
-      a_data_q <= b_valid_q ? b_data_q : s_axis_tdata;
-      a_last_q <= b_valid_q ? b_last_q : s_axis_tlast;
-    end
-    if (!b_valid_q) begin
-      b_data_q <= s_axis_tdata;
-      b_last_q <= s_axis_tlast;
+    if (input_free) begin
+      input_data_q <= s_axis_tdata;
+      input_last_q <= s_axis_tlast;
     end
   end
 
@@ -77,11 +61,11 @@ module spmv_dispatch
   logic [7:0] address;
   logic [8:0] count;
 
-  assign opcode = a_data_q[3:0];
-  assign mask = a_data_q[15:8];
-  assign xbuf = a_data_q[16];
-  assign address = a_data_q[31:24];
-  assign count = a_data_q[40:32];
+  assign opcode = input_data_q[3:0];
+  assign mask = input_data_q[15:8];
+  assign xbuf = input_data_q[16];
+  assign address = input_data_q[31:24];
+  assign count = input_data_q[40:32];
 
   // command state
   logic       in_packet_q;
@@ -127,22 +111,37 @@ module spmv_dispatch
   assign opcode_ok = is_write | is_start;
   assign field_ok = (mask != 8'd0) & (count != 9'd0) & ~(count[8] & (count[7:0] != 8'd0));
   assign header_ok = opcode_ok & field_ok;
-  assign length_bad = is_start ^ a_last_q;
+  assign length_bad = is_start ^ input_last_q;
 
+  // the x buffer bit selects late, since the hazard feeds tready
   assign hazard = ((is_desc | is_value) & ((mask & (run_valid_q | pend_valid_q)) != '0))
-                | (is_x & ((mask & (xbuf ? reads_x1 : reads_x0)) != '0))
+                | (is_x & (xbuf ? ((mask & reads_x1) != '0) : ((mask & reads_x0) != '0)))
                 | (is_start & ((mask & pend_valid_q) != '0));
 
-  // a header waits in the input register while it has a hazard or BIST holds the stream. Bad
-  // headers never wait on a hazard, since nothing of theirs reaches a slice.
-  assign header = a_valid_q & ~in_packet_q;
-  assign header_take = header & ~bist_hold & (~header_ok | length_bad | ~hazard);
+  // a header waits in the input register while it has a hazard. Bad headers never wait, since
+  // nothing of theirs reaches a slice.
+  assign header = input_valid_q & ~in_packet_q;
+  assign header_take = header & (~header_ok | length_bad | ~hazard);
   assign issue = header_take & header_ok & ~length_bad & is_start;
 
   // data beats
-  assign data_beat = a_valid_q & in_packet_q & ~discard_q;
+  logic consume;
+
+  assign data_beat = input_valid_q & in_packet_q & ~discard_q;
   assign final_beat = left_q == 9'd1;
-  assign consume = (a_valid_q & in_packet_q) | header_take;
+  assign consume = (input_valid_q & in_packet_q) | header_take;
+
+  // stream ready
+  logic next_header;
+
+  // a beat is taken only into a free input register, so it moves on at the next edge and every
+  // load word lands at a fixed latency. A BIST hold stops the stream before the first beat of the
+  // next packet, so a header in the input register always belongs to a packet begun before the
+  // hold and is served. tready decodes registered state only, to keep the output path short.
+  assign input_free = ~input_valid_q | consume;
+  assign next_header = input_valid_q ? input_last_q : ~in_packet_q;
+  assign s_axis_tready = rst_n & input_free & ~(bist_hold & next_header);
+  assign take = s_axis_tvalid & s_axis_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,13 +153,13 @@ module spmv_dispatch
         in_packet_q <= 1'b1;
         discard_q <= 1'b0;
       end
-      else if (!a_last_q) begin
+      else if (!input_last_q) begin
         in_packet_q <= 1'b1;
         discard_q <= 1'b1;
       end
     end
-    else if (a_valid_q && in_packet_q) begin
-      if (a_last_q) begin
+    else if (input_valid_q && in_packet_q) begin
+      if (input_last_q) begin
         in_packet_q <= 1'b0;
       end
       else if (!discard_q && final_beat) begin
@@ -183,7 +182,7 @@ module spmv_dispatch
   end
 
   // beat to the column sets
-  assign beat_data = a_data_q;
+  assign beat_data = input_data_q;
   assign ld_valid = data_beat ? mask_q : '0;
   assign ld_kind = kind_q;
   assign ld_addr = addr_q;
@@ -230,7 +229,7 @@ module spmv_dispatch
   assign error_set[ERROR_OPCODE] = header_take & ~opcode_ok;
   assign error_set[ERROR_FIELD] = header_take & opcode_ok & ~field_ok;
   assign error_set[ERROR_LENGTH] = (header_take & header_ok & length_bad)
-                                 | (data_beat & (a_last_q ^ final_beat));
+                                 | (data_beat & (input_last_q ^ final_beat));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -244,9 +243,12 @@ module spmv_dispatch
   assign error = error_q;
 
   // bist stop
+  logic stopped;
   logic issued_q;
   logic held_q;
   logic quiet_q;
+
+  assign stopped = bist_hold & ~in_packet_q & ~input_valid_q;
 
   // issued_q covers the beat in the column registers, and the settle time of the BIST controller
   // covers the slice input register
@@ -258,17 +260,34 @@ module spmv_dispatch
     end
     else begin
       issued_q <= (ld_valid != '0) | (job_start != '0);
-      held_q <= bist_hold & ~in_packet_q;
-      quiet_q <= bist_hold & ~in_packet_q & ~issued_q & (run_valid_q == '0) & (pend_valid_q == '0);
+      held_q <= stopped;
+      quiet_q <= stopped & ~issued_q & (run_valid_q == '0) & (pend_valid_q == '0);
     end
   end
 
   assign held = held_q;
   assign bist_quiet = quiet_q;
 
+  // checks begin at the first reset, since the state before it is unknown. The flag feeds
+  // assertions only, and takes a plain always because its initial block is a second writer.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & rst_n;
+
   // record invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (!(job_done[s] && !run_valid_q[s]));
         assert (!(job_start[s] && pend_valid_q[s]));

@@ -130,9 +130,26 @@ module spmv_engine_ctrl
 
   assign bist_finished = finished_q;
 
+  // checks begin at the first reset, since the state before it is unknown. The flag feeds
+  // assertions only, and takes a plain always because its initial block is a second writer.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & rst_n;
+
   // the controller is idle whenever a start is sent, and ends only a run it was given
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(bist_start && bist_busy));
       assert (!(bist_done && !run_q));
     end

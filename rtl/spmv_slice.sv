@@ -449,6 +449,23 @@ module spmv_slice
     .res_data       (res_data)
   );
 
-  gate_drained : assert property (@(posedge clk) disable iff (!reset_n) gate_open || (route.valid == '0 && !push));
+  // checks begin at the first reset, since the state before it is unknown. The flag feeds
+  // assertions only, and takes a plain always because its initial block is a second writer.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & reset_n;
+
+  gate_drained : assert property (@(posedge clk) disable iff (!checks_on) gate_open || (route.valid == '0 && !push));
 
 endmodule

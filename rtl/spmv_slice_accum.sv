@@ -12,6 +12,23 @@ module spmv_slice_accum
   output logic [127:0]          push_data
 );
 
+  // checks begin at the first reset, since the state before it is unknown. The flag feeds
+  // assertions only, and takes a plain always because its initial block is a second writer.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & rst_n;
+
   // routing of lanes to the block-row accumulators
   logic [3:0]       feed_valid;
   logic [3:0][31:0] feed_value;
@@ -52,7 +69,7 @@ module spmv_slice_accum
     assign feed_job_first = sum_route.job_first;
 
     for (genvar r = 0; r < 4; r++) begin : g_check
-      lane_fixed : assert property (@(posedge clk) disable iff (!rst_n) !sum_route.valid[r] || sum_route.lane[r] == 2'(r % ROWS));
+      lane_fixed : assert property (@(posedge clk) disable iff (!checks_on) !sum_route.valid[r] || sum_route.lane[r] == 2'(r % ROWS));
     end
   end
 
@@ -78,7 +95,7 @@ module spmv_slice_accum
   if (ROWS == 4) begin : g_whole_block
     assign push_data = out_value;
 
-    rows_together : assert property (@(posedge clk) disable iff (!rst_n) !out_valid[3] || out_valid == 4'hf);
+    rows_together : assert property (@(posedge clk) disable iff (!checks_on) !out_valid[3] || out_valid == 4'hf);
   end else begin : g_split_block
     // rows that finished before row 3 are held, because the next block may already be
     // updating their accumulators when row 3 finishes

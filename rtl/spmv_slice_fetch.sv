@@ -158,9 +158,26 @@ module spmv_slice_fetch
   assign head = entries[read_pointer];
   assign busy = waiting | active | (used != '0);
 
-  job_kept : assert property (@(posedge clk) disable iff (!rst_n) !job_start || !waiting || take);
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n) !push || filled < COUNT_BITS'(DESC_FIFO_DEPTH));
-  pop_valid : assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
-  used_range : assert property (@(posedge clk) disable iff (!rst_n) used <= COUNT_BITS'(DESC_FIFO_DEPTH));
+  // checks begin at the first reset, since the state before it is unknown. The flag feeds
+  // assertions only, and takes a plain always because its initial block is a second writer.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & rst_n;
+
+  job_kept : assert property (@(posedge clk) disable iff (!checks_on) !job_start || !waiting || take);
+  queue_room : assert property (@(posedge clk) disable iff (!checks_on) !push || filled < COUNT_BITS'(DESC_FIFO_DEPTH));
+  pop_valid : assert property (@(posedge clk) disable iff (!checks_on) !pop || head_valid);
+  used_range : assert property (@(posedge clk) disable iff (!checks_on) used <= COUNT_BITS'(DESC_FIFO_DEPTH));
 
 endmodule

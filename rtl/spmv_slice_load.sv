@@ -92,10 +92,27 @@ module spmv_slice_load
       x_wdata <= ld_data[63:0];
   end
 
+  // checks begin at the first reset, since the state before it is unknown. The flag feeds
+  // assertions only, and takes a plain always because its initial block is a second writer.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & rst_n;
+
   // a job never reads a memory that is being loaded
-  load_desc_free : assert property (@(posedge clk) disable iff (!rst_n) !(load_desc && desc_read));
-  load_value_free : assert property (@(posedge clk) disable iff (!rst_n) !(load_value && value_read));
-  load_xbuf0_free : assert property (@(posedge clk) disable iff (!rst_n) !(load_xbuf0 && read_xbuf0));
-  load_xbuf1_free : assert property (@(posedge clk) disable iff (!rst_n) !(load_xbuf1 && read_xbuf1));
+  load_desc_free : assert property (@(posedge clk) disable iff (!checks_on) !(load_desc && desc_read));
+  load_value_free : assert property (@(posedge clk) disable iff (!checks_on) !(load_value && value_read));
+  load_xbuf0_free : assert property (@(posedge clk) disable iff (!checks_on) !(load_xbuf0 && read_xbuf0));
+  load_xbuf1_free : assert property (@(posedge clk) disable iff (!checks_on) !(load_xbuf1 && read_xbuf1));
 
 endmodule

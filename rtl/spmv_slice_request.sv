@@ -178,6 +178,23 @@ module spmv_slice_request
   assign block_valid = stage_valid[2];
   assign block = stage[2];
 
-  phase_holds : assert property (@(posedge clk) disable iff (!rst_n) !second_read || go);
+  // checks begin at the first reset, since the state before it is unknown. The flag feeds
+  // assertions only, and takes a plain always because its initial block is a second writer.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & rst_n;
+
+  phase_holds : assert property (@(posedge clk) disable iff (!checks_on) !second_read || go);
 
 endmodule

@@ -87,9 +87,26 @@ module spmv_slice_result
     end
   end
 
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n) !push || filled < COUNT_BITS'(RESULT_DEPTH));
-  reserved_range : assert property (@(posedge clk) disable iff (!rst_n) reserved <= COUNT_BITS'(RESULT_DEPTH));
-  credit_range : assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(RES_CREDITS));
-  credit_expected : assert property (@(posedge clk) disable iff (!rst_n) !credit_returned || send || credits < CREDIT_BITS'(RES_CREDITS));
+  // checks begin at the first reset, since the state before it is unknown. The flag feeds
+  // assertions only, and takes a plain always because its initial block is a second writer.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & rst_n;
+
+  queue_room : assert property (@(posedge clk) disable iff (!checks_on) !push || filled < COUNT_BITS'(RESULT_DEPTH));
+  reserved_range : assert property (@(posedge clk) disable iff (!checks_on) reserved <= COUNT_BITS'(RESULT_DEPTH));
+  credit_range : assert property (@(posedge clk) disable iff (!checks_on) credits <= CREDIT_BITS'(RES_CREDITS));
+  credit_expected : assert property (@(posedge clk) disable iff (!checks_on) !credit_returned || send || credits < CREDIT_BITS'(RES_CREDITS));
 
 endmodule

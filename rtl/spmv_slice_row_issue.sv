@@ -158,7 +158,24 @@ module spmv_slice_row_issue
       route.job_first <= select_route.job_first;
     end
 
-    slot_free : assert property (@(posedge clk) disable iff (!rst_n) !dense_valid || finish || filled != 2'(SLOTS));
+    // checks begin at the first reset, since the state before it is unknown. The flag feeds
+    // assertions only, and takes a plain always because its initial block is a second writer.
+    logic reset_seen;
+    logic checks_on;
+
+    initial begin
+      reset_seen = 1'b0;
+    end
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    assign checks_on = reset_seen & rst_n;
+
+    slot_free : assert property (@(posedge clk) disable iff (!checks_on) !dense_valid || finish || filled != 2'(SLOTS));
 
   end
 

@@ -12,14 +12,15 @@ RTL := $(addprefix $(ROOT)/rtl/,spmv_fp_pkg.sv spmv_slice_pkg.sv spmv_fp_lzc24.s
 MODELS := $(addprefix $(ROOT)/tb/models/,sram_trace_pkg.sv fakeram_256x64.v fakeram_256x128.v kit_cells.v)
 SLICE_RTL := $(filter $(ROOT)/rtl/spmv_slice%,$(RTL))
 
-.PHONY: test cases lint trace clean
+.PHONY: test cases reset lint trace clean
 
-test: cases $(foreach rows,$(ROWS_LIST),$(BUILD)/rows$(rows)/Vspmv_slice)
+test: cases reset $(foreach rows,$(ROWS_LIST),$(BUILD)/rows$(rows)/Vspmv_slice)
 	@status=0; \
 	for rows in $(ROWS_LIST); do \
 		for case in $(BUILD)/cases/*.case; do \
 			name=$$(basename $$case .case); \
-			$(BUILD)/rows$$rows/Vspmv_slice $$case > $(BUILD)/rows$$rows/$$name.log 2>&1; \
+			$(BUILD)/rows$$rows/Vspmv_slice $$case +verilator+rand+reset+2 +verilator+seed+$(SEED) \
+				> $(BUILD)/rows$$rows/$$name.log 2>&1; \
 			result=$$(tail -1 $(BUILD)/rows$$rows/$$name.log); \
 			figure=$$(grep 'FIGURE cycles_per_block' $(BUILD)/rows$$rows/$$name.log | cut -d' ' -f3); \
 			idle=$$(grep 'FIGURE idle_cycles' $(BUILD)/rows$$rows/$$name.log | cut -d' ' -f3); \
@@ -32,9 +33,20 @@ test: cases $(foreach rows,$(ROWS_LIST),$(BUILD)/rows$(rows)/Vspmv_slice)
 cases:
 	python3 gen_cases.py $(BUILD)/cases --seed $(SEED)
 
+# four-state run from an unknown reset, through the simulator of tools/
+include $(ROOT)/tools/tools.mk
+
+reset: tb_slice_reset.sv $(RTL) $(MODELS)
+	mkdir -p $(BUILD)
+	echo $(MODELS) $(RTL) $(abspath tb_slice_reset.sv) | tr ' ' '\n' > $(BUILD)/reset.f
+	$(call run_four_state,$(BUILD)/reset.f,tb_slice_reset,$(SEED),) > $(BUILD)/reset.log 2>&1 \
+		|| { grep -v warning $(BUILD)/reset.log | head -20; exit 1; }
+	grep -qx 'PASS tb_slice_reset' $(BUILD)/reset.log
+	echo "reset PASS"
+
 $(BUILD)/rows%/Vspmv_slice: $(RTL) $(MODELS) slice_harness.cpp
 	mkdir -p $(BUILD)/rows$*
-	verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style -O2 \
+	verilator --cc --exe --build -j 4 --assert --x-initial unique -Wno-fatal -Wno-lint -Wno-style -O2 \
 		--top-module spmv_slice -GROWS=$* -CFLAGS -DSLICE_ROWS=$* \
 		-Mdir $(BUILD)/rows$* -o Vspmv_slice $(MODELS) $(RTL) $(abspath slice_harness.cpp) > $(BUILD)/rows$*/build.log
 

@@ -9,3 +9,5 @@ lint_off -rule UNUSEDSIGNAL -file "*/spmv_slice_row_issue.sv" -match "*'rst_n'*"
 lint_off -rule UNUSEDSIGNAL -file "*/spmv_slice_accum.sv" -match "*'feed_with_last'*"
 // lanes take only the values and x of the block they carry
 lint_off -rule UNUSEDSIGNAL -file "*/spmv_slice_row_issue.sv" -match "*'source'*"
+// at ROWS = 3 the accumulator feed rotates its lanes and has no check that the reset flag gates
+lint_off -rule UNUSEDSIGNAL -file "*/spmv_slice_accum.sv" -match "*'checks_on'*"

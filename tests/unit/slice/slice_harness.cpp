@@ -248,8 +248,10 @@ int main(int argc, char** argv) {
             return 1;
         }
 
-        // observe the registered outputs
-        if (slice->job_done) {
+        // observe the registered outputs, which have no known value until the reset reaches them
+        bool observing = !in_reset;
+
+        if (observing && slice->job_done) {
             if (jobs.empty()) {
                 std::printf("FAIL job_done with no job at cycle %llu\n", static_cast<unsigned long long>(cycle));
                 failed = true;
@@ -259,7 +261,7 @@ int main(int argc, char** argv) {
             }
         }
 
-        if (slice->job_retire) {
+        if (observing && slice->job_retire) {
             if (rows_retired == 0)
                 first_retire = cycle;
             last_retire = cycle;
@@ -271,7 +273,7 @@ int main(int argc, char** argv) {
             }
         }
 
-        if (slice->res_valid) {
+        if (observing && slice->res_valid) {
             Result result;
             result.row = slice->res_row;
             for (int i = 0; i < 4; i++)

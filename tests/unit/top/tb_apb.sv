@@ -189,15 +189,18 @@ module tb_apb;
     end
   endtask
 
+  always @(pready or rst_pclk_n) begin
+    check(!(pready && !rst_pclk_n), "pready high while the register file is in reset");
+  end
+
   // apb master; a transfer that presetn cuts returns aborted
   int  last_waits;
   bit  last_error;
   bit  aborted;
 
-  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                          output logic [31:0] read_data);
-    @(posedge pclk);
-    #0.2;
+  // from the setup phase on, driven at once; a transfer that never gets pready fails
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data);
     paddr = address;
     pwrite = write;
     pwdata = data;
@@ -218,6 +221,11 @@ module tb_apb;
         break;
       end
       last_waits++;
+      if (last_waits == 1000) begin
+        check(1'b0, $sformatf("no pready for the transfer to %h", address));
+        aborted = 1'b1;
+        break;
+      end
     end
     read_data = prdata;
     last_error = pslverr;
@@ -225,6 +233,13 @@ module tb_apb;
     #0.2;
     psel = 1'b0;
     penable = 1'b0;
+  endtask
+
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data);
+    @(posedge pclk);
+    #0.2;
+    access(write, address, data, read_data);
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);
@@ -274,7 +289,7 @@ module tb_apb;
 
     // identification and map errors
     expect_read(REG_ID, ID_VALUE, "ID");
-    expect_read(REG_CONFIG, 32'h0000_0274, "CONFIG");
+    expect_read(REG_CONFIG, {16'd0, 8'(spmv_slice_pkg::RES_CREDITS), 4'(SLICES - 1), 4'(spmv_slice_pkg::ROWS)}, "CONFIG");
     expect_read(REG_STATUS, 32'h0001_3CA5, "STATUS");
     read(12'h040, data);
     check(last_error, "unmapped read must fail");
@@ -300,6 +315,10 @@ module tb_apb;
     check(!last_error && last_waits > 0, "PERF snapshot must wait for the core");
     expect_read(REG_PERF_ROWS, 32'd320, "PERF_ROWS");
     expect_read(REG_PERF_CYCLES, 32'd46, "PERF_CYCLES");
+    write(REG_PERF_CTRL, 32'd2);
+    expect_read(REG_PERF_ROWS, 32'd0, "PERF_ROWS after a clear alone");
+    expect_read(REG_PERF_CYCLES, 32'd0, "PERF_CYCLES after a clear alone");
+    run_retirements(10, 5);
     write(REG_PERF_CTRL, 32'd3);
     expect_read(REG_PERF_ROWS, 32'd0, "PERF_ROWS after clear");
     run_retirements(1, 1);
@@ -405,6 +424,32 @@ module tb_apb;
     check(!last_error, "BIST start after presetn");
     wait_bist(4000);
     expect_read(REG_BIST_STATUS, 32'h2, "BIST done after presetn");
+
+    // a transfer whose setup phase falls on pclk edge n after presetn rises (0: the last edge
+    // with presetn low); pready waits for the synchronizer, and the transfer then completes
+    for (int edge_n = 0; edge_n <= 4; edge_n++) begin
+      repeat (2) @(posedge pclk);
+      #0.2 presetn = 1'b0;
+      repeat (3) @(posedge pclk);
+      #0.2;
+      fork
+        begin
+          @(posedge pclk);
+          #0.1 presetn = 1'b1;
+        end
+        begin
+          repeat (edge_n) @(posedge pclk);
+          if (edge_n > 0) begin
+            #0.2;
+          end
+          access(1'b0, REG_ID, 32'd0, data);
+        end
+      join
+      check(!aborted && !last_error && data == ID_VALUE,
+            $sformatf("ID read with its setup phase on pclk edge %0d after presetn", edge_n));
+      write(REG_PERF_CTRL, 32'd2);
+      check(!aborted && !last_error, $sformatf("PERF_CTRL write after the read at edge %0d", edge_n));
+    end
 
     if (failures == 0) begin
       $display("PASS tb_apb");

@@ -143,6 +143,11 @@ module tb_dispatch;
   int           accept_edge [$];
   int           latency_checked = 0;
 
+  // handshake edge of the last beat sent, and the edges at which written beats are due in the
+  // column register
+  int           last_handshake;
+  int           column_due [$];
+
   function automatic void land_write(int slice, int kind, int address, logic [255:0] data, int edge_n);
     foreach (jobs[slice][j]) begin
       if (jobs[slice][j].start_edge <= edge_n && edge_n <= jobs[slice][j].last_read) begin
@@ -220,19 +225,24 @@ module tb_dispatch;
   int gap_max = 0;
 
   task automatic send(input logic [255:0] data, input bit last);
-    int gap;
+    int   gap;
+    logic ready_before;
     gap = (gap_max > 0) ? $urandom_range(gap_max, 0) : 0;
     repeat (gap) @(posedge clk);
     #0.2;
+    ready_before = tready;
     tdata = data;
     tlast = last;
     tvalid = 1'b1;
+    #0.01;
+    check(tready === ready_before, "tready must not follow tvalid or tdata");
     forever begin
       @(negedge clk);
       if (tready) begin
         break;
       end
     end
+    last_handshake = cycle + 1;
     @(posedge clk);
     #0.2;
     tvalid = 1'b0;
@@ -281,6 +291,9 @@ module tb_dispatch;
         end
       end
       send(beat, i == last_at - 1);
+      if (i < written) begin
+        column_due.push_back(last_handshake + 1);
+      end
       if (i == last_at - 1) begin
         break;
       end
@@ -330,6 +343,22 @@ module tb_dispatch;
   always @(negedge clk) begin
     if (rst_n && slice_ld_valid != '0) begin
       column_edges.push_back(cycle);
+    end
+  end
+
+  // every written beat, held packets included: column register one edge after its handshake
+  always @(negedge clk) begin
+    if (rst_n && slice_ld_valid != '0) begin
+      if (column_due.size() == 0) begin
+        check(1'b0, "column register loaded with no beat due");
+      end
+      else begin
+        if (column_due[0] != cycle) begin
+          check(1'b0, $sformatf("beat due in the column register at edge %0d came at edge %0d",
+                                column_due[0], cycle));
+        end
+        void'(column_due.pop_front());
+      end
     end
   end
 
@@ -422,6 +451,7 @@ module tb_dispatch;
     start_job(8'h40, 1'b1, 8'd0, 5);
     settle(6);
     check(running[6] && pending[6], "third start must wait behind the pending job");
+    check(!tready, "a held header must keep tready low");
     wait_idle();
     compare_memories("start hold");
     check(starts == 9, $sformatf("expected 9 job starts, saw %0d", starts));
@@ -471,25 +501,61 @@ module tb_dispatch;
     settle(1);
     check(error == 3'b011, $sformatf("clear of the length flag alone: error %b", error));
 
-    // bist hold stops at the next packet boundary
+    // bist hold stops the stream at the next packet boundary
     fork
       write_ok(OP_WRITE_DESC, 8'h01, 1'b0, 8'd30, 6);
       begin
         settle(3);
-        bist_hold = 1'b1;
+        #0.2 bist_hold = 1'b1;
       end
     join
-    start_job(8'h01, 1'b0, 8'd0, 4);
+    accept_edge.delete();
+    fork
+      start_job(8'h01, 1'b0, 8'd0, 4);
+    join_none
     settle(3);
     check(held, "bist hold: stream must be held");
+    check(accept_edge.size() == 0, "bist hold: no beat may be taken after the packet boundary");
     check(running == '0, "bist hold: no header may be taken");
     repeat (6) @(posedge clk);
     check(bist_quiet, "bist hold: quiet expected");
-    bist_hold = 1'b0;
+    check(accept_edge.size() == 0, "bist hold: the stream must stay stopped");
+    #0.2 bist_hold = 1'b0;
     settle(4);
-    check(!bist_quiet && running[0], "bist hold: the start goes out after release");
+    check(!bist_quiet && !held && running[0], "bist hold: the start goes out after release");
     wait_idle();
     compare_memories("bist hold");
+
+    // a packet whose header waits on a hazard when BIST holds is finished first
+    start_job(8'h02, 1'b0, 8'd0, 30);
+    start_job(8'h02, 1'b1, 8'd0, 30);
+    accept_edge.delete();
+    fork
+      begin
+        write_ok(OP_WRITE_X, 8'h02, 1'b0, 8'd60, 3);
+        start_job(8'h02, 1'b0, 8'd0, 2);
+      end
+    join_none
+    settle(3);
+    #0.2 bist_hold = 1'b1;
+    settle(3);
+    check(!held && !tready && accept_edge.size() == 1, "bist hold over a held header: the header waits on its hazard");
+    while (accept_edge.size() < 4) begin
+      @(posedge clk);
+    end
+    settle(3);
+    check(held && !tready, "bist hold over a held header: stream held after the packet");
+    while (running != '0 || pending != '0) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    check(bist_quiet && accept_edge.size() == 4, "bist hold over a held header: quiet once the jobs end");
+    #0.2 bist_hold = 1'b0;
+    while (accept_edge.size() < 5) begin
+      @(posedge clk);
+    end
+    wait_idle();
+    compare_memories("bist hold over a held header");
 
     // random gaps and random traffic
     gap_max = 3;
@@ -521,6 +587,7 @@ module tb_dispatch;
     tvalid = 1'b0;
     settle(3);
     check(running == '0 && pending == '0 && error == '0, "reset clears records and errors");
+    column_due.delete();
     #0.2 rst_n = 1'b1;
     #0.05 check(tready, "tready must be high after reset");
     for (int a = 0; a < 256; a++) begin
