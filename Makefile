@@ -62,6 +62,31 @@ $(SLICE_DIR)/6_stitch.odb: $(SLICE_DIR)/6_stitch.sum
 $(SLICE_DIR)/7_detail_place.odb $(SLICE_DIR)/7_detail_place.def &: $(SLICE_DIR)/7_detail_place.sum
 	$(call run_layout,flow/slice/detail_place.tcl,$(SLICE_LOGS)/7_detail_place.log)
 
+# clock tree, routing and the merged GDS
+# the clock tree alone takes SLVT buffers, whose views are loaded from the tree on
+PYTHON_EXE ?= /opt/eda/bin/python
+CLOCK_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CLOCK_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+CLOCK_LIBS_SS := $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+CLOCK_LIBS_TT := $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz
+CLOCK_LIBS_FF := $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
+export CLOCK_LEF CLOCK_LIBS_SS CLOCK_LIBS_TT CLOCK_LIBS_FF
+
+$(eval $(call stage_inputs,$(SLICE_DIR)/8_cts,$(SLICE_DIR)/7_detail_place.odb flow/slice/cts.tcl flow/slice/corners.tcl $(COMMON_TCL) $(SLICE_SDC)))
+$(eval $(call stage_inputs,$(SLICE_DIR)/9_route,$(SLICE_DIR)/8_cts.odb flow/slice/route.tcl flow/slice/corners.tcl $(COMMON_TCL) $(SLICE_SDC)))
+
+$(SLICE_DIR)/8_cts.odb: $(SLICE_DIR)/8_cts.sum
+	$(call run_layout,flow/slice/cts.tcl,$(SLICE_LOGS)/8_cts.log)
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef &: $(SLICE_DIR)/9_route.sum
+	$(call run_layout,flow/slice/route.tcl,$(SLICE_LOGS)/9_route.log)
+
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top spmv_slice \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(CLOCK_GDS) --black-box 'fakeram_.*' --output $@.new \
+		> $(SLICE_LOGS)/10_gds.log 2>&1 || { tail -30 $(SLICE_LOGS)/10_gds.log; exit 1; }
+	mv $@.new $@
+
 # checks that fail the flow, on the globally placed and stitched slice in every mode
 $(SLICE_DIR)/6_checks.pass: $(SLICE_DIR)/6_checks.sum
 	rm -f $@
@@ -75,7 +100,11 @@ $(eval $(call stage_inputs,$(SLICE_DIR)/picture,$(SLICE_DIR)/7_detail_place.def 
 $(SLICE_DIR)/reports/spmv_slice_placed.png: $(SLICE_DIR)/picture.sum
 	QT_QPA_PLATFORM=offscreen FLOW_STAGE_IN=7_detail_place openroad -no_splash -exit flow/common/picture.tcl \
 		> $(SLICE_LOGS)/picture.log 2>&1
-$(eval $(call stage_inputs,$(SLICE_DIR)/views,$(SLICE_DIR)/7_detail_place.odb flow/slice/views.tcl $(COMMON_TCL) $(SLICE_SDC)))
+$(eval $(call stage_inputs,$(SLICE_DIR)/routed_picture,$(SLICE_DIR)/final.def flow/slice/picture.tcl flow/common/lefs.tcl))
+$(SLICE_DIR)/reports/spmv_slice_routed.png: $(SLICE_DIR)/routed_picture.sum
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/slice/picture.tcl > $(SLICE_LOGS)/routed_picture.log 2>&1 \
+		|| { tail -30 $(SLICE_LOGS)/routed_picture.log; exit 1; }
+$(eval $(call stage_inputs,$(SLICE_DIR)/views,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef flow/slice/views.tcl $(COMMON_TCL) $(SLICE_SDC)))
 $(SLICE_DIR)/views/spmv_slice.lef: $(SLICE_DIR)/views.sum
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
@@ -85,6 +114,7 @@ $(SLICE_DIR)/views/spmv_slice.lef: $(SLICE_DIR)/views.sum
 synth-slice: $(SLICE_DIR)/1_synth.v
 floorplan-slice: $(SLICE_DIR)/3_pdn.odb
 place-slice: $(SLICE_DIR)/7_detail_place.odb $(SLICE_DIR)/reports/spmv_slice_placed.png
+route-slice: $(SLICE_DIR)/final.gds $(SLICE_DIR)/reports/spmv_slice_routed.png
 slice-views: $(SLICE_DIR)/views/spmv_slice.lef
 ci-flow: $(SLICE_DIR)/6_checks.pass
 
@@ -92,6 +122,9 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/spmv_slice $(FLOW_DIR)/spmv_engine
 
 include flow/top.mk
+include tools/equivalence.mk
+include checks/checks.mk
+include ci.mk
 
 FORCE:
-.PHONY: FORCE synth-slice floorplan-slice place-slice slice-views ci-flow clean-flow
+.PHONY: FORCE synth-slice floorplan-slice place-slice route-slice slice-views ci-flow clean-flow

@@ -40,7 +40,7 @@ $(eval $(call stage_inputs,$(TOP_DIR)/4_scan,$(TOP_DIR)/3_pdn.odb flow/common/sc
 $(eval $(call stage_inputs,$(TOP_DIR)/5_global_place,$(TOP_DIR)/4_scan.odb flow/top/global_place.tcl $(TOP_TCL) $(TOP_SDC_ALL)))
 $(eval $(call stage_inputs,$(TOP_DIR)/6_stitch,$(TOP_DIR)/5_global_place.odb flow/top/scan_stitch.tcl $(TOP_TCL)))
 $(eval $(call stage_inputs,$(TOP_DIR)/6_checks,$(TOP_DIR)/6_stitch.odb flow/common/checks.tcl $(TOP_TCL) $(TOP_SDC_ALL)))
-$(eval $(call stage_inputs,$(TOP_DIR)/7_detail_place,$(TOP_DIR)/6_stitch.odb flow/top/detail_place.tcl flow/common/place_reports.tcl $(TOP_TCL) $(TOP_SDC_ALL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/7_detail_place,$(TOP_DIR)/6_stitch.odb flow/top/detail_place.tcl flow/top/strip_utilization.tcl flow/common/place_reports.tcl $(TOP_TCL) $(TOP_SDC_ALL)))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.sum
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
@@ -53,8 +53,31 @@ $(TOP_DIR)/5_global_place.odb: $(TOP_DIR)/5_global_place.sum
 	$(call run_layout,flow/top/global_place.tcl,$(TOP_LOGS)/5_global_place.log,$(TOP_ENV))
 $(TOP_DIR)/6_stitch.odb: $(TOP_DIR)/6_stitch.sum
 	$(call run_layout,flow/top/scan_stitch.tcl,$(TOP_LOGS)/6_stitch.log,$(TOP_ENV))
-$(TOP_DIR)/7_detail_place.odb: $(TOP_DIR)/7_detail_place.sum
+$(TOP_DIR)/7_detail_place.odb $(TOP_DIR)/7_detail_place.def &: $(TOP_DIR)/7_detail_place.sum
 	$(call run_layout,flow/top/detail_place.tcl,$(TOP_LOGS)/7_detail_place.log,$(TOP_ENV))
+
+# clock tree, routing and the merged GDS
+# both corners are timed from the tree on, each with the slice's own view
+SLICE_LIB_FF ?= $(SLICE_DIR)/views/spmv_slice_FF.lib
+SLICE_GDS ?= $(SLICE_DIR)/final.gds
+TOP_CORNER_ENV := $(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS)" SLICE_LIB_SS=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF)
+TOP_LATE_TCL := flow/top/corners.tcl flow/top/clock_reports.tcl $(TOP_TCL) $(TOP_SDC_ALL) $(SLICE_LIB) $(SLICE_LIB_FF)
+
+$(eval $(call stage_inputs,$(TOP_DIR)/8_cts,$(TOP_DIR)/7_detail_place.odb flow/top/cts.tcl $(TOP_LATE_TCL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/9_route,$(TOP_DIR)/8_cts.odb flow/top/route.tcl flow/top/strip_utilization.tcl $(TOP_LATE_TCL)))
+
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/8_cts.sum
+	$(call run_layout,flow/top/cts.tcl,$(TOP_LOGS)/8_cts.log,$(TOP_CORNER_ENV))
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/9_route.sum
+	$(call run_layout,flow/top/route.tcl,$(TOP_LOGS)/9_route.log,$(TOP_CORNER_ENV))
+
+# the slices come in as the slice flow's own GDS, whose cells replace those of the same name
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_GDS) flow/top/merge_gds.py
+	$(PYTHON_EXE) flow/top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top spmv_engine \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) $(SLICE_LEF) --gds $(CELL_GDS) $(CLOCK_GDS) \
+		--child $(SLICE_GDS) --black-box 'fakeram_.*' --output $@.new \
+		> $(TOP_LOGS)/10_gds.log 2>&1 || { tail -30 $(TOP_LOGS)/10_gds.log; exit 1; }
+	mv $@.new $@
 
 # checks that fail the flow, on the stitched top in every mode
 $(TOP_DIR)/6_checks.pass: $(TOP_DIR)/6_checks.sum
@@ -68,17 +91,22 @@ $(TOP_DIR)/6_checks.pass: $(TOP_DIR)/6_checks.sum
 $(TOP_REPORTS)/ir_drop.rpt: $(TOP_DIR)/7_detail_place.odb flow/top/ir_drop.tcl flow/top/settings.tcl
 	$(call run_layout,flow/top/ir_drop.tcl,$(TOP_LOGS)/ir_drop.log,$(TOP_ENV) FLOW_CORNER=TT)
 
-# picture, drawn from the DEF
+# pictures, drawn from the DEF
 $(TOP_REPORTS)/spmv_engine_placed.png: $(TOP_DIR)/7_detail_place.odb flow/top/picture.tcl
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
 		> $(TOP_LOGS)/picture.log 2>&1 || { tail -30 $(TOP_LOGS)/picture.log; exit 1; }
+$(TOP_REPORTS)/spmv_engine_routed.png: $(TOP_DIR)/final.def flow/top/routed_picture.tcl
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/routed_picture.tcl \
+		> $(TOP_LOGS)/routed_picture.log 2>&1 || { tail -30 $(TOP_LOGS)/routed_picture.log; exit 1; }
 
 synth-top: $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/7_detail_place.odb $(TOP_REPORTS)/spmv_engine_placed.png $(TOP_REPORTS)/ir_drop.rpt
+cts-top: $(TOP_DIR)/8_cts.odb
+route-top: $(TOP_DIR)/final.gds $(TOP_REPORTS)/spmv_engine_routed.png
 check-top: $(TOP_DIR)/6_checks.pass
 
 clean-top:
-	rm -rf $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_LOGS) $(TOP_REPORTS)
+	rm -rf $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/*.spef $(TOP_DIR)/*.gds $(TOP_LOGS) $(TOP_REPORTS)
 
-.PHONY: synth-top floorplan-top place-top check-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top check-top clean-top

@@ -45,7 +45,7 @@ set desc_x [expr {$core_width - $macro_width}]
 place_macro -macro_name [$val0 getName] -location {0 0} -orientation MY -exact
 place_macro -macro_name [$val1 getName] -location [list $val1_x 0] -orientation R0 -exact
 place_macro -macro_name [$xbuf1 getName] -location [list $xbuf_x 0] -orientation MY -exact
-place_macro -macro_name [$xbuf0 getName] -location [list $xbuf_x $short_height] -orientation MY -exact
+place_macro -macro_name [$xbuf0 getName] -location [list $xbuf_x [expr {$short_height + $stack_gap}]] -orientation MY -exact
 place_macro -macro_name [$desc getName] -location [list $desc_x 0] -orientation R0 -exact
 foreach inst [list $val0 $val1 $xbuf0 $xbuf1 $desc] {
   $inst setPlacementStatus FIRM
@@ -58,7 +58,7 @@ set value_height [expr {[[$val0 getMaster] getHeight] / double([$block getDbUnit
 set strips [list \
   [list [expr {$macro_width + $macro_halo}] $value_height] \
   [list [expr {$val1_x - $macro_halo - $pin_strip}] $value_height] \
-  [list [expr {$xbuf_x + $macro_width + $macro_halo}] [expr {2 * $short_height}]] \
+  [list [expr {$xbuf_x + $macro_width + $macro_halo}] [expr {2 * $short_height + $stack_gap}]] \
   [list [expr {$desc_x - $macro_halo - $pin_strip}] $short_height]]
 foreach strip $strips {
   lassign $strip x height

@@ -1,10 +1,12 @@
 # floorplan
-# the core is sized for about 3,900 um2 of cells (netlist, scan, tree and repair with 20% growth, taps)
-# at 54% of the free area, plus 4,916 um2 of SRAM: 2130 sites by 411 rows is 115.02 by 110.97 um
+# a first routed pass at 129.98 by 117.99 um grew the placed 4,536 um2 of cells and taps by 4.3% to
+# 4,730 um2, which at 54% asks for 8,760 um2 of rows. At that size (122.26 by 115.02 um) the denser rows
+# grew by 5.4% to 4,831 um2, so the rows are sized for 8,946 um2, and with 4,916 um2 of SRAM and 390 um2
+# of halos and narrow gaps the core is 2295 sites by 426 rows, 123.93 by 115.02 um
 set site_width 0.054
 set row_height 0.27
-set core_sites 2130
-set core_rows 411
+set core_sites 2295
+set core_rows 426
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
@@ -12,6 +14,9 @@ set core_height [expr {$core_rows * $row_height}]
 # the value gap holds both value collars, the line capture and the aligner, the x gap the x and
 # descriptor logic; desc stands flush with the east edge, so the x gap takes what is left
 set value_gap 26.0
+# xbuf0 stands ten M4 tracks above xbuf1, because its lowest pins broke M4 spacing to xbuf1's wires
+# when the two abutted, and a whole number of tracks keeps its pins on the tracks
+set stack_gap 0.48
 set macro_halo 1.0
 set pin_strip 3.0
 
@@ -37,3 +42,31 @@ set signal_layers M2-M5
 # scan
 # the chain count is the width of the scan ports
 set scan_chain_limit 400
+
+# clock tree
+# the tree is routed on M4 and M5 and its wires are estimated as M5, because the platform's own
+# clock value of 51 ohm/um is near that of M2 and would overstate the insertion delay
+set clock_layers M4-M5
+set clock_wire_layer M5
+set clock_skew_limit 30
+# strong buffers alone, leaves of up to 48 registers and long spans between buffers keep the tree to six
+# levels, about 35 ps faster than the tree builder's own choice, and SLVT takes another 25 ps off
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_size 48
+set clock_leaf_diameter 50
+set clock_buffer_distance 150
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set hold_margin 10
+
+# routing
+set port_buffer BUFx3_ASAP7_75t_L
+set route_layers M2-M5
+set route_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# utilization limits held by the floorplan check
+set place_utilization_limit 0.70
+set utilization_limit 0.54

@@ -56,9 +56,10 @@ set slice_power 0.019
 # registers are found by their module's name in the flat netlist, and column region c takes the
 # column registers of slices c and c+4
 set place_density 0.6
+# the core reset synchronizer stands with the dispatcher, next to the handshake outputs that it gates
 set region_cells {
-  control {{^u_apb\.} {^u_bist\.} {^u_ctrl\.} {^u_perf\.} {^u_reset_}}
-  dispatcher {{^u_dispatch\.}}
+  control {{^u_apb\.} {^u_bist\.} {^u_ctrl\.} {^u_perf\.} {^u_reset_pclk\.} {^u_reset_core_pclk\.}}
+  dispatcher {{^u_dispatch\.} {^u_reset_clk\.}}
   collector {{^u_collect\.}}
   column {{^g_column\[%d\]\.}}
 }
@@ -68,3 +69,38 @@ set signal_layers M2-M7
 set scan_chain_limit 400
 set scan_stripe_width 5.0
 set sync_first_stage {u_sync\.stage_q\[0\]}
+
+# clock tree
+# the trunk crosses the slices, where only M6 and M7 are open, and keeps to them in the channels too,
+# as do the upper levels of the strip tree; nets to register and slice pins take the signal layers
+set clock_layers M6-M7
+set clock_wire_layers {M6 M7}
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_pad_buffer BUFx4f_ASAP7_75t_SL
+set trunk_spacing 110.0
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_size 32
+set clock_leaf_diameter 40
+set clock_buffer_distance 100
+set clock_skew_limit 25
+# the slice's own tree from its clock pin at SS and FF with the 5% derates, read off the routed slice:
+# mean of its registers, earliest early and latest late arrival, lowest and highest mean arrival; its
+# pins lead the strip's registers by the mean at SS
+set slice_tree {SS {185.5 164.1 207.4 178.2 192.3} FF {119.5 101.4 138.8 110.1 129.6}}
+set balance_tolerance 6
+set pad_limit 12
+set hold_margin 10
+
+# routing
+set port_buffer BUFx3_ASAP7_75t_L
+set route_layers M2-M7
+set route_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# utilization limits held by the floorplan check
+# the specification sets no utilization for the strip, so these only catch a strip that would not route
+set place_utilization_limit 0.70
+set utilization_limit 0.70
