@@ -314,7 +314,7 @@ BIST
 Macro m of slice s is macro number 5 s + m, with m = 0 for desc, 1 val0, 2
 val1, 3 xbuf0 and 4 xbuf1. A write of 1 to BIST_CTRL[0] completes when the clk
 domain accepts the start, and BIST_STATUS then reads busy. The run stops the
-input stream at the next packet boundary (s_axis_tready low, STATUS[17] set),
+input stream at the next packet boundary (no header is accepted, STATUS[17] set),
 waits until no slice has a running or pending job and the loads in flight
 have landed, and tests all 40 macros. It ends with BIST_STATUS done, the fail
 flags in BIST_FAIL0 and BIST_FAIL1, and the stream released. All SRAM
@@ -379,15 +379,17 @@ packets behind it, whichever slices they name.
        and a slice with a full queue stops issuing blocks. No row is lost or
        repeated, and each slice's order is kept.
    * - BIST start during traffic
-     - the stream stops at the next packet boundary, where the next header
-       waits in the input register and STATUS[17] reads 1. Running and
-       pending jobs finish their reads and loads land before the test starts.
+     - the stream stops at the next packet boundary: s_axis_tready is low
+       whenever the next beat would be a header, and STATUS[17] reads 1. A
+       header accepted before the request, even one waiting on a job record,
+       completes its packet first. Running and pending jobs finish their reads
+       and loads land before the test starts.
        The stream is held until BIST ends, and results of finished jobs still
        leave on m_axis.
    * - malformed header meeting a job-record hold
      - dropped at once without waiting
    * - malformed header meeting a BIST hold
-     - waits like any other header until BIST ends
+     - is not accepted until BIST ends, like any other header
    * - ERROR write-one-to-clear in the same cycle as a new error of that bit
      - the error stays set
    * - APB write to ERROR, BIST_CTRL or PERF_CTRL during a clk reset
@@ -462,7 +464,7 @@ behind it is in reset.
        clk-domain register resets: job records, jobs, queues, result FIFOs,
        ERROR, the performance counters and the BIST controller. A row that
        was presented and not taken is lost. SRAM contents are kept, except
-       words whose beat was accepted within the four cycles before rst_n
+       words whose beat was accepted within the three cycles before rst_n
        asserted, which may or may not be written. A BIST run in progress ends,
        and BIST_STATUS reads aborted. The clk logic leaves reset together with
        the slices, so s_axis_tready rises after the fourth clk edge that
