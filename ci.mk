@@ -20,6 +20,11 @@ ci-model:
 # equivalence of the stitched slice netlist with the RTL, and the floorplan and scan targets
 ci-equiv: equiv-slice
 ci-floorplan: check-floorplan-slice
+	python3 tests/checks/floorplan_faults.py --def $(PLACED_SLICE_DEF) --settings flow/slice/settings.tcl \
+		--work $(CI_DIR)/floorplan_faults -- $(FLOORPLAN_CHECK) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+		--limits signoff/spmv_slice.limits.toml --macro 'u_val0.*=MY' --macro 'u_val1.*=R0' \
+		--macro 'u_xbuf0.*=MY' --macro 'u_xbuf1.*=MY' --macro 'u_desc.*=R0' --macro-count 5 --flush south \
+		--channel-limit $(CHANNEL_LIMIT) --channel-rule empty --pins 'north:*'
 
 ci: ci-model ci-function ci-flow ci-equiv ci-early ci-floorplan
 
