@@ -30,3 +30,25 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - not routed
      - 4,865 (65.1% of the rows)
      - accumulator_loop, trial_synthesis
+   * - top-place-1
+     - 494996e
+     - spmv_engine
+     - detailed placement
+     - +20.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 3,974 in the strip (27.0%)
+     - top_place
+   * - slice-route
+     - f5f10d4
+     - spmv_slice, ROWS = 2
+     - GDS and whole sign-off
+     - +43.6
+     - 0
+     - +9.5
+     - 17 edges, within raw capacity
+     - 0 router, 0 beyond stock
+     - 4,753 (53.1%)
+     - slice_route
