@@ -2,10 +2,10 @@ CI_DIR := build/ci
 SIGNOFF := signoff
 
 # function sign-off of both levels: lock, design description and the testbench on the RTL
+# the slices are tested where they stand, by the top's bench, so the mutant draw runs once, at the top
 ci-function:
-	$(SIGNOFF) run signoff/spmv_slice.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/spmv_slice.function
-	$(SIGNOFF) run signoff/spmv_engine.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/spmv_engine.function
-CI_FUNCTION_CHECKS ?= lock,design,bench
+	$(SIGNOFF) run signoff/spmv_slice.toml --only lock,design,bench --out $(CI_DIR)/spmv_slice.function
+	$(SIGNOFF) run signoff/spmv_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/spmv_engine.function
 
 # early sign-off: the slice on the layout that CI placed, the top on its synthesized netlist
 ci-early: ci-flow $(TOP_DIR)/1_synth.v
