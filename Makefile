@@ -64,7 +64,7 @@ $(SLICE_DIR)/7_detail_place.odb $(SLICE_DIR)/7_detail_place.def &: $(SLICE_DIR)/
 
 # clock tree, routing and the merged GDS
 # the clock tree alone takes SLVT buffers, whose views are loaded from the tree on
-PYTHON_EXE ?= /opt/eda/bin/python
+PYTHON_EXE ?= /opt/eda/bin/python3
 CLOCK_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CLOCK_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 CLOCK_LIBS_SS := $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz

@@ -9,7 +9,7 @@ CHANNEL_LIMIT := 12
 
 check-floorplan-slice: $(PLACED_SLICE_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	$(FLOORPLAN_CHECK) --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	$(FLOORPLAN_CHECK) --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) \
 		--settings flow/slice/settings.tcl --limits signoff/spmv_slice.limits.toml \
 		--macro 'u_val0.*=MY' --macro 'u_val1.*=R0' --macro 'u_xbuf0.*=MY' --macro 'u_xbuf1.*=MY' \
 		--macro 'u_desc.*=R0' --macro-count 5 --flush south \
@@ -21,7 +21,7 @@ check-floorplan-slice: $(PLACED_SLICE_DEF)
 # the top's channels carry repeaters and the clock tree, so every channel counts, not only empty ones
 check-floorplan-top: $(PLACED_TOP_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	$(FLOORPLAN_CHECK) --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_VIEW_LEF) \
+	$(FLOORPLAN_CHECK) --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) $(SLICE_VIEW_LEF) \
 		--settings flow/top/settings.tcl --limits signoff/spmv_engine.limits.toml \
 		--macro 'u_slice*=R0' --macro-count 8 --macro-grid 4x2 \
 		--channel-limit $(CHANNEL_LIMIT) --channel-rule all \
@@ -30,3 +30,129 @@ check-floorplan-top: $(PLACED_TOP_DEF)
 	@cat $(CHECKS_DIR)/floorplan_top.txt
 
 .PHONY: check-floorplan-slice check-floorplan-top
+
+# sign-off targets that the sign-off command does not measure, on the final files of both levels
+CHECK_SLICE_NETLIST ?= build/flow/spmv_slice/final.v
+CHECK_SLICE_DEF ?= build/flow/spmv_slice/final.def
+CHECK_SLICE_SPEF ?= build/flow/spmv_slice/final.spef
+CHECK_TOP_NETLIST ?= build/flow/spmv_engine/final.v
+CHECK_TOP_DEF ?= build/flow/spmv_engine/final.def
+CHECK_TOP_SPEF ?= build/flow/spmv_engine/final.spef
+CHECK_MODES ?= func mbist shift
+CHECK_EXTRA_SDC ?=
+check_libs = $(LIBS_$(1)) $(CLOCK_LIBS_$(1)) $(MACRO_LIBS)
+show_result = status=$$?; cat $(1); exit $$status
+
+# flat timing of the top with every slice copy, one session per mode and corner
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+flat_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(FLAT_DIR)/$(1)_$(2).tsv CHECK_LIBS="$(call check_libs,$(2))" \
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
+	SLICE_SPEF=$(CHECK_SLICE_SPEF) CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC)
+
+check-flat-timing: THREADS := 4
+check-flat-timing:
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,\
+		($(call run_layout,checks/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log,$(call flat_session,$(mode),$(corner)))) \
+		> /dev/null 2>&1 || true;))
+	@python3 checks/timing_results.py flat --dir $(FLAT_DIR) --modes $(CHECK_MODES) > $(CHECKS_DIR)/flat_timing.txt; \
+		$(call show_result,$(CHECKS_DIR)/flat_timing.txt)
+
+# SRAM read paths of the slice with the collars in place
+SRAM_DIR := $(CHECKS_DIR)/sram_paths
+
+check-sram-paths: THREADS := 4
+check-sram-paths:
+	@rm -rf $(SRAM_DIR) && mkdir -p $(SRAM_DIR)
+	@($(call run_layout,checks/sram_paths.tcl,$(SRAM_DIR)/func_SS.log,CHECK_RESULTS=$(SRAM_DIR)/func_SS.tsv \
+		CHECK_LIBS="$(call check_libs,SS)" SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+		CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC))) > /dev/null 2>&1 || true
+	@python3 checks/timing_results.py sram --results $(SRAM_DIR)/func_SS.tsv > $(CHECKS_DIR)/sram_paths.txt; \
+		$(call show_result,$(CHECKS_DIR)/sram_paths.txt)
+
+# SLVT share of each level's own cells
+check-vt-share:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 checks/vt_share.py --level spmv_slice $(CHECK_SLICE_NETLIST) --level spmv_engine $(CHECK_TOP_NETLIST) \
+		> $(CHECKS_DIR)/vt_share.txt; $(call show_result,$(CHECKS_DIR)/vt_share.txt)
+
+# utilization, channels and chain structure of the routed layouts, by the floorplan check above
+# the clock tree's SLVT cells need their LEF, which the placed layouts did not
+ROUTED_DIR := $(CHECKS_DIR)/routed
+ROUTED_LEFS := CELL_LEFS="$(CELL_LEFS) $(CLOCK_LEF)"
+
+check-routed-layout:
+	@rm -rf $(ROUTED_DIR) && mkdir -p $(ROUTED_DIR)
+	@if [ -f $(CHECK_SLICE_DEF) ]; then $(MAKE) --no-print-directory -o $(CHECK_SLICE_DEF) check-floorplan-slice \
+		PLACED_SLICE_DEF=$(CHECK_SLICE_DEF) CHECKS_DIR=$(ROUTED_DIR) $(ROUTED_LEFS) > /dev/null 2>&1 || true; fi
+	@if [ -f $(CHECK_TOP_DEF) ]; then $(MAKE) --no-print-directory -o $(CHECK_TOP_DEF) check-floorplan-top \
+		PLACED_TOP_DEF=$(CHECK_TOP_DEF) CHECKS_DIR=$(ROUTED_DIR) $(ROUTED_LEFS) > /dev/null 2>&1 || true; fi
+	@python3 checks/layout_targets.py \
+		--level slice $(CHECK_SLICE_DEF) $(ROUTED_DIR)/floorplan_slice.txt "utilization,scan flops,scan chains" \
+		--level top $(CHECK_TOP_DEF) $(ROUTED_DIR)/floorplan_top.txt "channels,scan flops,scan chains" \
+		> $(CHECKS_DIR)/routed_layout.txt; $(call show_result,$(CHECKS_DIR)/routed_layout.txt)
+
+# March C- cycle count from the testbench's BIST run, or from another log of it given as BIST_LOG
+BIST_LOG ?= $(BENCH_DIR)/bist.log
+
+check-bist-cycles:
+	@mkdir -p $(CHECKS_DIR)
+	@if [ "$(BIST_LOG)" = "$(BENCH_DIR)/bist.log" ]; then \
+		rm -f $(BIST_LOG); $(MAKE) --no-print-directory bench TEST=bist > /dev/null 2>&1; fi; \
+		python3 checks/bist_cycles.py --log $(BIST_LOG) > $(CHECKS_DIR)/bist_cycles.txt; \
+		$(call show_result,$(CHECKS_DIR)/bist_cycles.txt)
+
+# shift through every chain of the final netlists, slices' chains through the top's ports
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
+SCAN_LENGTHS ?= $(SCAN_DIR)/lengths.hex
+
+check-scan-shift:
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@python3 checks/scan_shift.py prepare --top-netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
+		--top-def $(CHECK_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) \
+		--slice-lef $(SLICE_VIEW_LEF) --liberty $(LIBS_TT) $(CLOCK_LIBS_TT) --models $(BENCH_MODELS) \
+		--testbench checks/scan_shift_tb.sv --work $(SCAN_DIR) > $(CHECKS_DIR)/scan_shift.txt || \
+		{ cat $(CHECKS_DIR)/scan_shift.txt; exit 1; }
+	@$(call run_four_state,$(SCAN_DIR)/files.f,scan_shift_tb,1,+lengths=$(SCAN_LENGTHS) +polarity=$(SCAN_DIR)/polarity.hex) \
+		> $(SCAN_DIR)/shift.log 2>&1; \
+		python3 checks/scan_shift.py judge --work $(SCAN_DIR) --log $(SCAN_DIR)/shift.log --status $$? \
+		>> $(CHECKS_DIR)/scan_shift.txt; $(call show_result,$(CHECKS_DIR)/scan_shift.txt)
+
+# four-state simulation of the RTL: no unknown control output once reset has been taken
+FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
+FOUR_STATE_PLUSARGS ?=
+
+check-four-state:
+	@rm -rf $(FOUR_STATE_DIR) && mkdir -p $(FOUR_STATE_DIR)
+	@echo $(BENCH_MODELS) $(BENCH_RTL) checks/control_x_tb.sv | tr ' ' '\n' > $(FOUR_STATE_DIR)/files.f
+	@$(call run_four_state,$(FOUR_STATE_DIR)/files.f,control_x_tb,1,$(FOUR_STATE_PLUSARGS)) > $(FOUR_STATE_DIR)/run.log 2>&1; \
+		python3 checks/four_state.py --log $(FOUR_STATE_DIR)/run.log --status $$? > $(CHECKS_DIR)/four_state.txt; \
+		$(call show_result,$(CHECKS_DIR)/four_state.txt)
+
+# static IR drop of both levels from their sign-off runs, within each level's share
+check-ir-split:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 checks/ir_split.py --level spmv_slice build/signoff/spmv_slice/report.json 1.0 \
+		--level spmv_engine build/signoff/spmv_engine/report.json 2.0 --total 3.0 \
+		> $(CHECKS_DIR)/ir_split.txt; $(call show_result,$(CHECKS_DIR)/ir_split.txt)
+
+OWN_CHECKS := check-flat-timing check-sram-paths check-vt-share check-routed-layout check-bist-cycles \
+	check-scan-shift check-four-state check-ir-split
+
+# every target above, run to the end even where one fails
+own-checks:
+	@status=0; for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+		cat $(foreach target,$(OWN_CHECKS),$(CHECKS_DIR)/$(subst -,_,$(target:check-%=%)).txt) \
+		> $(CHECKS_DIR)/own_checks.txt || status=1; exit $$status
+
+.PHONY: check-flat-timing check-sram-paths check-vt-share check-routed-layout check-bist-cycles check-scan-shift \
+	check-four-state check-ir-split own-checks
+
+# each script fails on a bad input: generated results, then perturbed runs on the current builds
+test-own-checks:
+	python3 -m unittest discover -s tests/checks -p 'test_results.py'
+
+test-own-checks-builds:
+	python3 -m unittest discover -s tests/checks -p 'test_builds.py' -v
+
+.PHONY: test-own-checks test-own-checks-builds

@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import sys
+
+from floorplan_targets import Report
+
+
+def drop(path):
+    if not os.path.isfile(path):
+        raise ValueError(f"missing {path}")
+    with open(path) as file:
+        report = json.load(file)
+    if "ir" in report.get("not_run", []):
+        raise ValueError(f"the ir check did not run in {path}")
+    figure = report.get("figures", {}).get("ir_drop_pct")
+    if not isinstance(figure, (int, float)):
+        check = report.get("checks", {}).get("ir", {})
+        items = [item.get("text", "") for item in check.get("items", []) if item.get("status") != "pass"]
+        cause = f" (ir check {check.get('status')}: {items[0][:120]})" if check and items else ""
+        raise ValueError(f"no ir_drop_pct in {path}{cause}")
+    return float(figure)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", action="append", nargs=3, metavar=("NAME", "REPORT", "LIMIT"), required=True)
+    parser.add_argument("--total", type=float, required=True)
+    args = parser.parse_args()
+
+    # the drops of the levels add, so each keeps its own share of the total
+    report = Report()
+    drops = []
+    for name, path, limit in args.level:
+        try:
+            value = drop(path)
+        except (OSError, ValueError) as error:
+            report.line(f"ir drop {name}", False, str(error))
+            continue
+        drops.append(value)
+        report.line(f"ir drop {name}", value <= float(limit), f"{value:.2f}%, limit {float(limit):g}%")
+    if len(drops) == len(args.level):
+        total = sum(drops)
+        report.line("ir drop sum", total <= args.total, f"{total:.2f}%, limit {args.total:g}%")
+    else:
+        report.line("ir drop sum", False, "a level has no figure")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

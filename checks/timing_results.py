@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+from floorplan_targets import Report
+
+INSERTION_LIMIT = 595.0
+SKEW_LIMIT = 100.0
+SRAM_SLACK_LIMIT = 60.0
+SLICES = 8
+MACROS = 5
+
+
+class ResultError(Exception):
+    pass
+
+
+def read_results(path):
+    if not os.path.isfile(path):
+        raise ResultError(f"no results in {path}")
+    entries = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if not fields[0]:
+                raise ResultError(f"{path}:{number}: empty line")
+            entries.setdefault(fields[0], []).append(fields[1:])
+    if "done" not in entries and "missing" in entries:
+        raise ResultError("missing " + ", ".join(fields[0] for fields in entries["missing"]))
+    if "done" not in entries:
+        raise ResultError(f"the session stopped early, see {os.path.splitext(path)[0]}.log")
+    return entries
+
+
+def number(entries, key, path):
+    try:
+        return float(entries[key][0][0])
+    except (KeyError, IndexError, ValueError):
+        raise ResultError(f"no {key} in {path}")
+
+
+def flat(args, report):
+    # both levels read, every slice copy with its own parasitics
+    first = os.path.join(args.dir, f"{args.modes[0]}_SS.tsv")
+    try:
+        if os.path.isfile(first):
+            with open(first) as file:
+                missing = [line.split("\t")[1].strip() for line in file if line.startswith("missing\t")]
+            if missing:
+                raise ResultError("missing " + ", ".join(missing))
+        entries = read_results(first)
+        slices = int(number(entries, "slices", first))
+        spef_slices = int(number(entries, "spef_slices", first))
+        problems = []
+        if slices != SLICES or spef_slices != SLICES:
+            problems.append(f"{slices} slices linked, {spef_slices} slice SPEFs read, expected {SLICES}")
+        if "spef_top" not in entries:
+            problems.append("no top SPEF")
+        netlist = entries["netlist"][0][0] if "netlist" in entries else "unknown"
+        report.line("flat inputs", not problems, "; ".join(problems) or
+                    f"top {netlist}, {SLICES} slices, SPEF of both levels")
+    except ResultError as error:
+        report.line("flat inputs", False, str(error))
+
+    # setup at the slow corner and hold at the fast one, for every mode
+    for corner, check in (("SS", "setup"), ("FF", "hold")):
+        for mode in args.modes:
+            path = os.path.join(args.dir, f"{mode}_{corner}.tsv")
+            name = f"{check} {mode} {corner}"
+            try:
+                entries = read_results(path)
+                wns = number(entries, f"{check}_wns", path)
+                tns = number(entries, f"{check}_tns", path)
+                report.line(name, wns >= 0, f"WNS {wns:.1f} ps, TNS {tns:.1f} ps")
+            except ResultError as error:
+                report.line(name, False, str(error))
+
+    # clock insertion and skew over every flop of both levels
+    path = os.path.join(args.dir, "func_SS.tsv")
+    try:
+        entries = read_results(path)
+        sinks = int(number(entries, "clock_sinks", path))
+        if sinks == 0:
+            raise ResultError("no clk flop reached")
+        latest, latest_pin = float(entries["insertion_max"][0][0]), entries["insertion_max"][0][1]
+        earliest, earliest_pin = float(entries["insertion_min"][0][0]), entries["insertion_min"][0][1]
+        unreached = entries.get("clock_unreached", [])
+        report.line("clock insertion", latest <= INSERTION_LIMIT and not unreached,
+                    f"{latest:.1f} ps at {latest_pin} over {sinks} flops, limit {INSERTION_LIMIT:g} ps"
+                    + (f", {len(unreached)} flops unreached" if unreached else ""))
+        skew = latest - earliest
+        report.line("clock skew", skew <= SKEW_LIMIT and not unreached,
+                    f"{skew:.1f} ps, earliest {earliest:.1f} ps at {earliest_pin}, limit {SKEW_LIMIT:g} ps")
+    except (ResultError, KeyError, IndexError, ValueError) as error:
+        report.line("clock insertion", False, str(error))
+        report.line("clock skew", False, str(error))
+
+
+def sram(args, report):
+    try:
+        entries = read_results(args.results)
+        count = int(number(entries, "macros", args.results))
+        if count != MACROS:
+            raise ResultError(f"{count} SRAM macros in the slice, expected {MACROS}")
+        worst = None
+        for kind in ("address", "data"):
+            if len(entries.get(kind, [])) != MACROS:
+                raise ResultError(f"{kind} slack missing for some macros")
+            for macro, slack, pin in entries[kind]:
+                if worst is None or float(slack) < worst[0]:
+                    worst = (float(slack), pin)
+        report.line("sram read paths", worst[0] >= SRAM_SLACK_LIMIT,
+                    f"{worst[0]:.1f} ps at {worst[1]}, limit {SRAM_SLACK_LIMIT:g} ps "
+                    "(estimate, typical SRAM view derated 10%)")
+    except (ResultError, ValueError) as error:
+        report.line("sram read paths", False, str(error))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    flat_parser = commands.add_parser("flat")
+    flat_parser.add_argument("--dir", required=True)
+    flat_parser.add_argument("--modes", nargs="+", required=True)
+    sram_parser = commands.add_parser("sram")
+    sram_parser.add_argument("--results", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    {"flat": flat, "sram": sram}[args.command](args, report)
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,59 @@
+import os
+import re
+import subprocess
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+WORK = os.path.join(ROOT, "build", "checks", "tests")
+
+
+def make(target, **variables):
+    command = ["make", "--no-print-directory", target, f"CHECKS_DIR={WORK}/{target}"]
+    command += [f"{name}={value}" for name, value in variables.items()]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout
+
+
+def write(name, text):
+    os.makedirs(WORK, exist_ok=True)
+    path = os.path.join(WORK, name)
+    with open(path, "w") as file:
+        file.write(text)
+    return path
+
+
+class Perturbed(unittest.TestCase):
+    def assertFails(self, outcome, pattern):
+        status, output = outcome
+        self.assertNotEqual(status, 0, output)
+        self.assertRegex(output, pattern)
+
+    def test_flat_timing_with_added_uncertainty(self):
+        constraints = write("uncertainty.sdc", "set_clock_uncertainty -setup 1500 [get_clocks clk]\n")
+        self.assertFails(make("check-flat-timing", CHECK_MODES="func", CHECK_EXTRA_SDC=constraints),
+                         r"FAIL  setup func SS +WNS -")
+
+    def test_sram_paths_with_added_uncertainty(self):
+        constraints = write("uncertainty.sdc", "set_clock_uncertainty -setup 250 [get_clocks clk]\n")
+        self.assertFails(make("check-sram-paths", CHECK_EXTRA_SDC=constraints), r"FAIL  sram read paths")
+
+    def test_scan_shift_with_wrong_lengths(self):
+        lengths = write("lengths.hex", "178\n" * 126)
+        self.assertFails(make("check-scan-shift", SCAN_LENGTHS=lengths), r"FAIL  scan shift top")
+
+    def test_scan_chain_cut_in_the_routed_slice(self):
+        with open(os.path.join(ROOT, "build", "flow", "spmv_slice", "final.def")) as file:
+            text = file.read()
+        start = text.index("\nNETS ")
+        cut = re.compile(r"\( \S+ SI \)").search(text, start)
+        self.assertIsNotNone(cut)
+        layout = write("cut_chain.def", text[:cut.start()] + text[cut.end():])
+        self.assertFails(make("check-routed-layout", CHECK_SLICE_DEF=layout), r"FAIL  scan chains slice")
+
+    def test_four_state_with_an_unknown_register(self):
+        self.assertFails(make("check-four-state", FOUR_STATE_PLUSARGS="+unknown_state"),
+                         r"FAIL  four-state controls +\d+ clock edges checked, [1-9]\d* with an unknown")
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,117 @@
+import json
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "checks", script), *arguments],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout
+
+
+class ResultScripts(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.addCleanup(self.folder.cleanup)
+
+    def path(self, name, text):
+        path = os.path.join(self.folder.name, name)
+        with open(path, "w") as file:
+            file.write(text)
+        return path
+
+    def assertFails(self, outcome, text):
+        status, output = outcome
+        self.assertNotEqual(status, 0, output)
+        self.assertIn("FAIL", output)
+        self.assertIn(text, output)
+
+    def test_slvt_share_above_limit(self):
+        netlist = self.path("top.v", "module spmv_engine (a);\n  input a;\n"
+                            "  BUFx2_ASAP7_75t_SL u0 (.A(a));\n  BUFx2_ASAP7_75t_SL u1 (.A(a));\n"
+                            "  BUFx2_ASAP7_75t_R u2 (.A(a));\n  FILLER_ASAP7_75t_R f0 ();\nendmodule\n")
+        self.assertFails(run("vt_share.py", "--level", "spmv_engine", netlist), "66.7%")
+
+    def test_slvt_share_missing_netlist(self):
+        self.assertFails(run("vt_share.py", "--level", "spmv_slice", "build/none/final.v"), "missing")
+
+    def test_ir_drop_over_share(self):
+        slice_report = self.path("slice.json", json.dumps({"figures": {"ir_drop_pct": 1.2}, "not_run": []}))
+        top_report = self.path("top.json", json.dumps({"figures": {"ir_drop_pct": 1.5}, "not_run": []}))
+        self.assertFails(run("ir_split.py", "--level", "spmv_slice", slice_report, "1.0", "--level", "spmv_engine",
+                             top_report, "2.0", "--total", "3.0"), "1.20%")
+
+    def test_ir_drop_not_run(self):
+        report = self.path("top.json", json.dumps({"figures": {}, "not_run": ["ir"]}))
+        self.assertFails(run("ir_split.py", "--level", "spmv_engine", report, "2.0", "--total", "3.0"), "did not run")
+
+    def test_bist_cycles_above_bound(self):
+        log = self.path("bist.log", "FIGURE bist_cycles 16001\nBENCH PASS\n")
+        self.assertFails(run("bist_cycles.py", "--log", log), "16001")
+
+    def test_bist_cycles_without_figure(self):
+        log = self.path("bist.log", "BENCH PASS\n")
+        self.assertFails(run("bist_cycles.py", "--log", log), "readable")
+
+    def test_flat_timing_negative_slack(self):
+        folder = self.folder.name
+        common = "netlist\tfinal.v\nslices\t8\nspef_top\tfinal.spef\nspef_slices\t8\n"
+        self.path("func_SS.tsv", common + "setup_wns\t-12.5\nsetup_tns\t-40.0\nclock_sinks\t10\n"
+                  "insertion_max\t560.0\ta/CLK\ninsertion_min\t500.0\tb/CLK\ndone\n")
+        self.path("func_FF.tsv", common + "hold_wns\t3.0\nhold_tns\t0.0\ndone\n")
+        self.assertFails(run("timing_results.py", "flat", "--dir", folder, "--modes", "func"), "WNS -12.5 ps")
+
+    def test_flat_timing_session_stopped(self):
+        self.path("func_SS.tsv", "netlist\tfinal.v\nslices\t8\n")
+        self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func"),
+                         "stopped early")
+
+    def test_flat_timing_unreadable_line(self):
+        self.path("func_SS.tsv", "netlist\tfinal.v\n\tstray\ndone\n")
+        self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func"), "empty line")
+
+    def test_clock_skew_over_limit(self):
+        common = "netlist\tfinal.v\nslices\t8\nspef_top\tfinal.spef\nspef_slices\t8\n"
+        self.path("func_SS.tsv", common + "setup_wns\t1.0\nsetup_tns\t0.0\nclock_sinks\t10\n"
+                  "insertion_max\t590.0\ta/CLK\ninsertion_min\t480.0\tb/CLK\ndone\n")
+        self.path("func_FF.tsv", common + "hold_wns\t3.0\nhold_tns\t0.0\ndone\n")
+        self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func"),
+                         "110.0 ps")
+
+    def test_sram_slack_under_margin(self):
+        lines = "macros\t5\n"
+        for name in ("desc", "val0", "val1", "xbuf0", "xbuf1"):
+            lines += f"address\tu_{name}\t300.0\tu_{name}/addr_in[0]\ndata\tu_{name}\t59.0\tu_{name}/rd_out[0]\n"
+        results = self.path("sram.tsv", lines + "done\n")
+        self.assertFails(run("timing_results.py", "sram", "--results", results), "59.0 ps")
+
+    def test_layout_line_unreadable(self):
+        layout = self.path("final.def", "")
+        report = self.path("floorplan.txt", "PASS  utilization            53.0%\nsomething else\n")
+        self.assertFails(run("layout_targets.py", "--level", "slice", layout, report, "utilization"), "cannot read")
+
+    def test_layout_line_missing(self):
+        layout = self.path("final.def", "")
+        report = self.path("floorplan.txt", "PASS  utilization            53.0% (routed limit 54%)\n")
+        self.assertFails(run("layout_targets.py", "--level", "slice", layout, report, "utilization,scan chains"),
+                         "no 'scan chains' line")
+
+    def test_four_state_unknown_output(self):
+        log = self.path("run.log", "FOUR STATE FAIL 600 clock edges checked, 3 with an unknown control output\n")
+        self.assertFails(run("four_state.py", "--log", log, "--status", "1"), "3 with an unknown")
+
+    def test_scan_shift_broken_chain(self):
+        work = self.folder.name
+        self.path("slice_chains.txt", "".join(f"{index}\n" for index in range(112)))
+        text = "".join(f"CHAIN {index} PASS length 376\n" for index in range(126) if index != 5)
+        log = self.path("shift.log", text + "CHAIN 5 FAIL length 376, 90 of 90 bits wrong\nSCAN SHIFT FAIL 126 chains\n")
+        self.assertFails(run("scan_shift.py", "judge", "--work", work, "--log", log, "--status", "0"), "scan_in[5]")
+
+
+if __name__ == "__main__":
+    unittest.main()
