@@ -400,6 +400,9 @@ module spmv_tb;
       u_apb.read_ok(REG_PERF_ROWS, value);
       if (value !== 32'd0)
         fail($sformatf("PERF_ROWS reads %0d with no snapshot taken", value));
+      u_apb.read_ok(REG_PERF_CYCLES, value);
+      if (value !== 32'd0)
+        fail($sformatf("PERF_CYCLES reads %0d with no snapshot taken", value));
       u_apb.read_ok(REG_CONFIG, value);
       u_apb.read_ok(REG_BIST_CTRL, value);
     end
@@ -501,8 +504,27 @@ module spmv_tb;
     return 0;
   endfunction
 
+  // slices started in the same cycle and never stalled add ROWS block rows each for every cycle counted,
+  // so a snapshot during the jobs may fall short of that only by a few cycles of start-up skew
+  task automatic check_full_rate_snapshot(input string name);
+    logic [31:0] perf_rows;
+    logic [31:0] perf_cycles;
+    int per_cycle;
+    per_cycle = 0;
+    for (int s = 0; s < SLICES; s++)
+      per_cycle += (u_loads.blocks_started[s] > 0) ? rows : 0;
+    u_apb.write_ok(REG_PERF_CTRL, 32'h1);
+    u_apb.read_ok(REG_PERF_ROWS, perf_rows);
+    u_apb.read_ok(REG_PERF_CYCLES, perf_cycles);
+    $display("%s: snapshot during the jobs, PERF_ROWS %0d, PERF_CYCLES %0d", name, perf_rows, perf_cycles);
+    if (int'(perf_rows) > per_cycle * int'(perf_cycles) || int'(perf_rows) < per_cycle * (int'(perf_cycles) - 4))
+      fail($sformatf("case %s: snapshot during the jobs holds %0d block rows in %0d cycles, at %0d a cycle", name,
+                     perf_rows, perf_cycles, per_cycle));
+  endtask
+
   // loads, PERF clear, then the jobs, measured by a PERF snapshot
-  task automatic run_measured(input string name, output int perf_rows, output int perf_cycles);
+  task automatic run_measured(input string name, input bit snapshot_mid_run, output int perf_rows,
+                              output int perf_cycles);
     int next;
     int job_packet;
     int least_cycles;
@@ -518,6 +540,10 @@ module spmv_tb;
     if (value !== 32'd0 || cycles_nonzero)
       fail($sformatf("case %s: PERF_ROWS %0d or PERF_CYCLES not 0 after a clear", name, value));
     u_source.play(u_source.packet_first[job_packet], u_source.beats, 1'b0, next);
+    if (snapshot_mid_run) begin
+      wait_cycles(200);
+      check_full_rate_snapshot(name);
+    end
     wait_results(name, 40000);
     check_owed(name);
     wait_cycles(16);
@@ -581,7 +607,7 @@ module spmv_tb;
     int own_cycles;
     real slots;
     real bar;
-    run_measured("workload", perf_rows, perf_cycles);
+    run_measured("workload", 1'b1, perf_rows, perf_cycles);
     own_cycles = u_results.last_edge - u_loads.first_job_edge + 1;
     slots = 4.0 * perf_rows / perf_cycles;
     bar = 126.0 * rows / 4.0;
@@ -639,7 +665,7 @@ module spmv_tb;
     int expected_cycles;
     real slots;
     real stated;
-    run_measured("short_rows", perf_rows, perf_cycles);
+    run_measured("short_rows", 1'b0, perf_rows, perf_cycles);
     port_cycles = u_results.last_edge - u_results.first_edge + 1;
     expected_cycles = stated_cycles();
     slots = 4.0 * perf_rows / perf_cycles;
@@ -734,7 +760,7 @@ module spmv_tb;
     int blocks;
     int allowed;
     int gap;
-    run_measured("back_to_back", perf_rows, perf_cycles);
+    run_measured("back_to_back", 1'b0, perf_rows, perf_cycles);
     blocks_max = 0;
     allowed_max = 0;
     for (int s = 0; s < SLICES; s++) begin
@@ -941,6 +967,7 @@ module spmv_tb;
     bit error;
     bit written;
     int cycles;
+    int taken;
     int fault_slice;
     int fault_macro;
     expected = '0;
@@ -965,6 +992,33 @@ module spmv_tb;
     bist_run(1'b1, cycles);
     $display("bist: done %0d clk cycles after the start was accepted", cycles);
     $display("FIGURE bist_cycles %0d", cycles);
+    check_bist_flags(expected);
+
+    // a start during a write packet waits for its last word to land
+    u_source.beats = 0;
+    u_source.put(0, header(WRITE_DESC, 8'h81, 1'b0, 0, 200), 1'b0);
+    for (int i = 0; i < 200; i++)
+      u_source.put(1 + i, {192'd0, {8{8'(i)}}}, i == 199);
+    taken = u_source.accepted;
+    branches_done = 0;
+    fork
+      begin
+        u_source.play_all();
+        branches_done++;
+      end
+      begin
+        while (u_source.accepted < taken + 8)
+          step();
+        bist_run(1'b0, cycles);
+        branches_done++;
+      end
+    join_none
+    wait (branches_done == 2);
+    if (bist_accept_cycle >= u_loads.last_accept_edge)
+      fail("bist: the start was accepted only after the write packet had ended");
+    if (cycle - u_loads.last_accept_edge < BIST_OPERATIONS)
+      fail($sformatf("BIST done %0d cycles after the last beat of a packet that was streaming at its start",
+                     cycle - u_loads.last_accept_edge));
     check_bist_flags(expected);
 
     // rst_n during BIST aborts it
@@ -1167,6 +1221,7 @@ module spmv_tb;
     int next;
     int job_packet;
     logic [31:0] snapshot;
+    logic [31:0] snapshot_cycles;
     logic [31:0] value;
     name = "back_to_back";
     load_case(name);
@@ -1184,9 +1239,12 @@ module spmv_tb;
     check_idle(name, 3'd0);
     u_apb.write_ok(REG_PERF_CTRL, 32'h1);
     u_apb.read_ok(REG_PERF_ROWS, snapshot);
+    u_apb.read_ok(REG_PERF_CYCLES, snapshot_cycles);
     if (snapshot !== 4 * total_blocks())
       fail($sformatf("PERF_ROWS reads %0d after rst_n, the jobs since hold %0d block rows", snapshot,
                      4 * total_blocks()));
+    if (snapshot_cycles === 32'd0)
+      fail("PERF_CYCLES reads 0 in a snapshot taken after jobs ran");
 
     // reset in traffic again, then only the jobs, which find the words kept in the SRAMs
     reset_in_traffic(name, 60);
@@ -1206,6 +1264,10 @@ module spmv_tb;
     u_apb.read_ok(REG_PERF_ROWS, value);
     if (value !== snapshot)
       fail($sformatf("PERF_ROWS reads %0d after rst_n, the snapshot before it was %0d", value, snapshot));
+    u_apb.read_ok(REG_PERF_CYCLES, value);
+    if (value !== snapshot_cycles)
+      fail($sformatf("PERF_CYCLES reads %0d after rst_n and jobs, the snapshot before them was %0d", value,
+                     snapshot_cycles));
     u_apb.write_ok(REG_PERF_CTRL, 32'h1);
     u_apb.read_ok(REG_PERF_ROWS, value);
     if (value !== 4 * total_blocks())
@@ -1226,6 +1288,7 @@ module spmv_tb;
     bit error;
     int completed_edge;
     int cycles;
+    int first_start;
     name = "xbuf_hazard";
     load_case(name);
     u_loads.clear_counts();
@@ -1287,6 +1350,7 @@ module spmv_tb;
     // BIST runs on through presetn and holds the stream, but is not reported
     bist_window = 1'b1;
     u_apb.write_ok(REG_BIST_CTRL, 32'h1);
+    first_start = cycle;
     wait_cycles(100);
     pstep();
     #(PCLK_PERIOD_NS * 0.3);
@@ -1300,19 +1364,18 @@ module spmv_tb;
     read_status(value);
     if (value[17] !== 1'b1)
       fail($sformatf("STATUS reads 0x%08h after presetn during BIST, stream not shown held", value));
-    while (value[17] === 1'b1) begin
-      u_apb.read_ok(REG_BIST_STATUS, value);
-      if (value !== 32'd0)
-        fail($sformatf("BIST_STATUS reads 0x%08h after presetn during BIST, expected idle", value));
-      read_status(value);
-      if (cycle > WATCHDOG_CYCLES / 2)
-        fail("stream still held for a BIST started before presetn");
-    end
-    bist_window = 1'b0;
+    u_apb.read_ok(REG_BIST_STATUS, value);
+    if (value !== 32'd0)
+      fail($sformatf("BIST_STATUS reads 0x%08h after presetn during BIST, expected idle", value));
 
-    // a reported BIST, then a case that reloads what it uses
-    bist_run(1'b1, cycles);
+    // a start written now waits for that run, then makes a whole run of its own
+    bist_run(1'b0, cycles);
+    if (cycle - first_start < 2 * BIST_OPERATIONS)
+      fail($sformatf("BIST started during an unreported run reads done %0d cycles after the first start",
+                     cycle - first_start));
     check_bist_flags('0);
+
+    // a case that reloads what it uses
     run_case("window_reload");
   endtask
 

@@ -229,6 +229,60 @@ def numerics_blocks():
     return [block for row in rows for block in row]
 
 
+def cancelling_pair(rng, zeros, variant):
+    # the two row sums cancel in their top zeros + 1 bits, so the accumulator normalizes the sum by a
+    # shift of exactly zeros places. Odd variants put the larger magnitude in the second block, and
+    # variants 2 and 3 change every sign.
+    if zeros == 23:
+        first = [(0, bf(2.0))]
+        second = [(0, bf(-1.0)), (1, bf(-(1 - 2.0 ** -8))), (2, bf(-(2.0 ** -8 - 2.0 ** -16))),
+                  (3, bf(-(2.0 ** -16 - 2.0 ** -23)))]
+    else:
+        step = 2 ** max(0, zeros - 15)
+        small = 2.0 ** -(zeros + 1) * (1 + rng.randrange(0, 128, step) / 128)
+        first = [(0, bf(1.0)), (1, bf(small))]
+        second = [(0, bf(-1.0))]
+    if variant & 1:
+        first, second = [(c, v ^ 0x8000) for c, v in second], [(c, v ^ 0x8000) for c, v in first]
+    if variant & 2:
+        first, second = [(c, v ^ 0x8000) for c, v in first], [(c, v ^ 0x8000) for c, v in second]
+    return first, second
+
+
+# elements of one block row in a block that loads the accumulator and in the block whose row sum is
+# added to it. Columns 0 to 3 of x word SPECIAL_X hold +inf, -inf, NaN and 1.0.
+SPECIAL_X = 65
+SPECIAL_PAIRS = [
+    ([(0, bf(1.0))], [(3, bf(-1.0))]),
+    ([(1, bf(1.0))], [(3, bf(1.0))]),
+    ([(0, bf(1.0))], [(1, bf(1.0))]),
+    ([(0, bf(-1.0))], [(0, bf(1.0))]),
+    ([(2, bf(1.0))], [(3, bf(1.0))]),
+    ([(0, bf(1.0))], [(0, bf(2.0))]),
+    ([(0, bf(1.0))], [(3, 0xFF7F)]),
+    ([(1, bf(1.0))], [(3, 0x7F7F)]),
+]
+
+
+def accumulator_blocks(rng):
+    blocks = []
+
+    # every leading-zero count of a cancelling accumulation, in every block row
+    for i in range(24):
+        pairs = [cancelling_pair(rng, (i + 6 * r) % 24, i % 4) for r in range(4)]
+        for half in range(2):
+            elements = {(r, c): value for r, pair in enumerate(pairs) for c, value in pair[half]}
+            blocks.append(Block(elements, SPECIAL_X - 1, half == 1))
+
+    # infinities and NaN held in the accumulator
+    for i in range(len(SPECIAL_PAIRS)):
+        pairs = [SPECIAL_PAIRS[(i + r) % len(SPECIAL_PAIRS)] for r in range(4)]
+        for half in range(2):
+            elements = {(r, c): value for r, pair in enumerate(pairs) for c, value in pair[half]}
+            blocks.append(Block(elements, SPECIAL_X, half == 1))
+    return blocks
+
+
 def case_numerics(rng):
     stream = Stream()
     one = bf(1.0)
@@ -266,12 +320,23 @@ def case_numerics(rng):
     stream.write_values(0x02, 0, value_lines(values))
     stream.start_job(0x02, 0, len(words), 1)
 
+    # the same accumulator cases on every slice, behind the jobs above
+    words, values = pack(accumulator_blocks(rng), 2048)
+    stream.write_x(ALL, 0, SPECIAL_X - 1, [pack_word([one] * 4), pack_word([INF, NEG_INF, NAN, one])])
+    stream.write_desc(ALL, 128, words)
+    stream.write_values(ALL, 128, value_lines(values))
+    stream.start_job(ALL, 128, len(words), 0)
+
     text = ("Slice 0 runs directed blocks: infinite and NaN x entries in columns that the block "
             "leaves empty, specials that do meet x, product and sum overflow including the "
             "round-up to infinity at the largest normal, underflow flush of products and sums, "
             "a negative zero that survives an empty row-end block, ties to even and the order "
             "(p0 + p1) + (p2 + p3), zeros and bf16 subnormals, and a full block. Slice 1 runs "
-            "random rows with wide exponents and a few specials, reading x buffer 1.")
+            "random rows with wide exponents and a few specials, reading x buffer 1. All eight "
+            "slices then run the same 64 blocks from descriptor 128: in every block row an "
+            "accumulation that cancels to each leading-zero count from 0 to 23, and accumulators "
+            "holding an infinity or NaN that then add a finite value, an infinity or the largest "
+            "finite value of either sign.")
     return stream, text, BEAT_LIMIT
 
 
@@ -341,11 +406,23 @@ def case_load_after_start(rng):
     stream.write_desc(0x20, 250, [descriptor(random_bitmap(rng, 0.5), 9, 16, True)])
     stream.start_job(0x20, 250, 12, 0)
     stream.start_job(0x21, 0, 6, 0)
+
+    # reload of an idle slice 0, a job on x buffer 1, and the next vector for that buffer right behind it
+    blocks = random_rows(rng, row_lengths(rng, 64, 3, 9), 32, (0.2, 0.6), exponents)
+    words, values = pack(blocks)
+    stream.write_desc(0x01, 0, words)
+    stream.write_values(0x01, 0, value_lines(values))
+    stream.write_x(0x01, 1, 0, random_x(rng, 32, exponents))
+    stream.start_job(0x01, 0, 64, 1)
+    stream.write_x(0x01, 1, 0, random_x(rng, 32, exponents))
+    stream.start_job(0x01, 0, 64, 1)
     text = ("Slice 0 starts a 64-descriptor job and is sent new descriptors and values for the "
             "same range at once, then a second job on them. Slice 5 runs one-descriptor jobs, each "
             "followed at once by a descriptor or value write that changes its result, then a job "
             "that wraps from descriptor 250 past 255, whose first descriptor is rewritten right "
-            "after its start. The last job names slices 0 and 5 together.")
+            "after its start. A job then names slices 0 and 5 together. Slice 0 is reloaded, which "
+            "waits until it is idle, and then runs a job on x buffer 1. The next vector for buffer "
+            "1 follows at once and must wait for that job, and a last job reads it.")
     return stream, text, BEAT_LIMIT
 
 
