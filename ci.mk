@@ -29,3 +29,14 @@ ci-floorplan: check-floorplan-slice
 ci: ci-model ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 .PHONY: ci ci-function ci-early ci-model ci-equiv ci-floorplan
+
+# sign-off of every level from a clean checkout: the slice to GDS and its whole run, the top to GDS and
+# its whole run (which needs the slice's), then the project's own checks; runs outside CI
+signoff-slice: route-slice slice-views
+	$(SIGNOFF) run signoff/spmv_slice.toml
+signoff-top: signoff-slice route-top
+	$(SIGNOFF) run signoff/spmv_engine.toml
+signoff: signoff-top
+	$(MAKE) own-checks
+
+.PHONY: signoff signoff-slice signoff-top

@@ -675,28 +675,30 @@ kit, so each outline below allows 20%.
 The first outline, 115 x 111 um, was sized for the estimate of 26,000 cells
 (3,200 um\ :sup:`2`, 3,900 with growth). The trial netlist placed 4,521
 um\ :sup:`2` of cells and taps in it, 60.5% before any growth, so the first
-full pass uses a larger outline derived from that placed area. These are
-first-pass values. The outline fixed at RTL freeze comes from the routed
-growth that this pass measures.
+full pass started from a larger outline (129.98 x 117.99 um) derived from that
+placed area with 20% growth. Routed there, the cell area grew by only 4.3%,
+and a second pass sized from that growth grew by 5.4% in its denser rows. The
+outline proposed for RTL freeze is sized from the second growth, and routes at
+53.1% (record "Slice routing and the outline from growth").
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Slice, first pass
-     - Area (um\ :sup:`2`)
-   * - cells and taps of the trial netlist, placed
-     - 4,521
-   * - with 20% for tree, hold buffers and repair
-     - 5,425
-   * - free area at 54% (5,425 / 0.54)
-     - 10,047
-   * - SRAM: 3 x 16.72 x 42.0 + 2 x 16.72 x 84.0
-     - 4,916
-   * - halos and narrow gaps
-     - about 400
-   * - core, 2407 sites by 437 rows, 129.98 x 117.99 um
-     - 15,336
+   * - Slice, proposed for RTL freeze
+     - Value
+   * - cells and taps, placed
+     - 4,534.7 um\ :sup:`2`
+   * - after the tree, hold buffers and repair, routed
+     - 4,752.8 um\ :sup:`2` (4.8% growth)
+   * - rows at 54% (4,752.8 / 0.54, rounded to whole sites and rows)
+     - about 8,960 um\ :sup:`2`
+   * - SRAM footprints and halos
+     - about 5,290 um\ :sup:`2`
+   * - core, 2295 sites by 426 rows
+     - 123.93 x 115.02 um (14,254 um\ :sup:`2`)
+   * - routed utilization
+     - 53.1%
 
 Top
 ---
@@ -709,27 +711,27 @@ ports on the west edge, and clk enters at the southwest corner, where the
 tile's clock spine ends. Channels between slices carry only repeaters and the
 clock tree and are at most 12 um wide.
 
-The top outline follows from the slice outline, and its first-pass values
-are given below. Channels are whole sites and rows.
+The top outline follows from the slice outline. Channels are whole sites
+and rows.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Top, first pass
+   * - Top, proposed for RTL freeze
      - um
-   * - width: 4 slices x 129.98 + 3 channels x 11.99 (222 sites)
-     - 555.88
-   * - height: 2 slices x 117.99 + 1 channel x 11.88 (44 rows)
-     - 247.86
+   * - width: 4 slices x 123.93 + 3 channels x 11.72
+     - 530.87
+   * - height: 2 slices x 115.02 + 1 channel x 11.88 (44 rows)
+     - 241.92
    * - north strip, 96 rows
      - 25.92
    * - total height
-     - 273.78
+     - 267.84
 
-The strip is about 14,400 um\ :sup:`2`. The top's 14,957 cells take about
-2,540 um\ :sup:`2` (4,798 flops x 0.36 + 10,159 other cells x 0.08), or
-3,050 with 20% growth, which leaves room for repeaters and the crossing buses.
+The die is 142,189 um\ :sup:`2`. The strip holds the top's 14,957 synthesized
+cells, 3,650 um\ :sup:`2` of cells and taps after routing (27.1% of its rows),
+which leaves room for repeaters and the crossing buses.
 
 The top routes on M1 to M7 and uses M6 and M7 over the slices, where the
 lower row's load and result buses cross the upper row. M8 and M9 carry power.
