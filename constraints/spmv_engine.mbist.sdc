@@ -14,3 +14,10 @@ source constraints/spmv_engine.ports.sdc
 
 # scan outputs carry the last flop of each chain and are sampled only in shift mode
 set_false_path -to [get_ports scan_out*]
+# scan inputs reach only the first flop of each chain, in the strip or in a slice, and are taken only in
+# shift mode, whose 10 ns period is nine core periods; the slice's view cannot see its scan enable held
+# low, so the paths from the port get those nine periods, and hold stays at the launching edge; the
+# testbench's random runs toggle every scan input with scan_en low and see no change in function
+set_multicycle_path -setup 9 -from [get_ports scan_in*]
+# hold of the multicycle above is checked at the edge that launches the scan data, as in shift mode
+set_multicycle_path -hold 8 -from [get_ports scan_in*]

@@ -63,8 +63,8 @@ SLICE_GDS ?= $(SLICE_DIR)/final.gds
 TOP_CORNER_ENV := $(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS)" SLICE_LIB_SS=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF)
 TOP_LATE_TCL := flow/top/corners.tcl flow/top/clock_reports.tcl $(TOP_TCL) $(TOP_SDC_ALL) $(SLICE_LIB) $(SLICE_LIB_FF)
 
-$(eval $(call stage_inputs,$(TOP_DIR)/8_cts,$(TOP_DIR)/7_detail_place.odb flow/top/cts.tcl $(TOP_LATE_TCL)))
-$(eval $(call stage_inputs,$(TOP_DIR)/9_route,$(TOP_DIR)/8_cts.odb flow/top/route.tcl flow/top/strip_utilization.tcl $(TOP_LATE_TCL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/8_cts,$(TOP_DIR)/7_detail_place.odb flow/top/cts.tcl flow/top/repair_modes.tcl $(TOP_LATE_TCL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/9_route,$(TOP_DIR)/8_cts.odb flow/top/route.tcl flow/top/repair_modes.tcl flow/top/strip_utilization.tcl $(TOP_LATE_TCL)))
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/8_cts.sum
 	$(call run_layout,flow/top/cts.tcl,$(TOP_LOGS)/8_cts.log,$(TOP_CORNER_ENV))
@@ -74,7 +74,7 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sp
 # the slices come in as the slice flow's own GDS, whose cells replace those of the same name
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_GDS) flow/top/merge_gds.py
 	$(PYTHON_EXE) flow/top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top spmv_engine \
-		--lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) $(SLICE_LEF) --gds $(CELL_GDS) $(CLOCK_GDS) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) $(abspath $(SLICE_LEF)) --gds $(CELL_GDS) $(CLOCK_GDS) \
 		--child $(SLICE_GDS) --black-box 'fakeram_.*' --output $@.new \
 		> $(TOP_LOGS)/10_gds.log 2>&1 || { tail -30 $(TOP_LOGS)/10_gds.log; exit 1; }
 	mv $@.new $@
@@ -88,8 +88,8 @@ $(TOP_DIR)/6_checks.pass: $(TOP_DIR)/6_checks.sum
 	touch $@
 
 # static drop at the typical corner against the feed points of the power grid
-$(TOP_REPORTS)/ir_drop.rpt: $(TOP_DIR)/7_detail_place.odb flow/top/ir_drop.tcl flow/top/settings.tcl
-	$(call run_layout,flow/top/ir_drop.tcl,$(TOP_LOGS)/ir_drop.log,$(TOP_ENV) FLOW_CORNER=TT)
+$(TOP_REPORTS)/ir_drop.rpt: $(TOP_DIR)/7_detail_place.def $(SLICE_LEF) flow/top/ir_drop.tcl flow/top/settings.tcl
+	$(call run_layout,flow/top/ir_drop.tcl,$(TOP_LOGS)/ir_drop.log,$(TOP_ENV) FLOW_CORNER=TT SLICE_LEF=$(SLICE_LEF))
 
 # pictures, drawn from the DEF
 $(TOP_REPORTS)/spmv_engine_placed.png: $(TOP_DIR)/7_detail_place.odb flow/top/picture.tcl

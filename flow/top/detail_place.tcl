@@ -32,40 +32,8 @@ check_placement -verbose
 estimate_parasitics -placement
 source flow/common/place_reports.tcl
 
-# strip utilization
-# standard cells and taps in the strip over the strip's rows; the channels hold repeaters only
-set dbu [$block getDbUnitsPerMicron]
-set strip_bottom [expr {[[$block getCoreArea] yMax] - round($strip_rows * $row_height * $dbu)}]
-set strip_cells 0
-set strip_area 0.0
-set channel_cells 0
-set channel_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller]} {
-    continue
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[[$inst getBBox] yMin] >= $strip_bottom} {
-    incr strip_cells
-    set strip_area [expr {$strip_area + $area}]
-  } else {
-    incr channel_cells
-    set channel_area [expr {$channel_area + $area}]
-  }
-}
-set strip_rows_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $strip_bottom} {
-    set strip_rows_area [expr {$strip_rows_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
-  }
-}
-set report [open $::env(FLOW_REPORTS)/strip_utilization.rpt w]
-puts $report [format "strip cells %d, %.1f um2 over %.1f um2 of rows, utilization %.1f %%" \
-  $strip_cells $strip_area $strip_rows_area [expr {100.0 * $strip_area / $strip_rows_area}]]
-puts $report [format "channel cells %d, %.1f um2" $channel_cells $channel_area]
-close $report
+set utilization_report $::env(FLOW_REPORTS)/strip_utilization.rpt
+source flow/top/strip_utilization.tcl
 
 write_db $::env(FLOW_RESULTS)/7_detail_place.odb
 write_def $::env(FLOW_RESULTS)/7_detail_place.def

@@ -28,6 +28,14 @@ if {$slice_sites * round($site_width * $dbu) != [$slice_master getWidth] ||
   error "the slice outline is not on whole sites and rows"
 }
 
+# column channels
+set track_pitch [[[ord::get_db_tech] findLayer $slice_pin_layer] getPitchX]
+set site_dbu [expr {round($site_width * $dbu)}]
+set column_channel_sites [expr {int(floor($column_channel_limit / $site_width + 1e-6))}]
+while {($slice_sites + $column_channel_sites) * $site_dbu % $track_pitch} {
+  incr column_channel_sites -1
+}
+
 # outline
 set core_sites [expr {$slice_columns * $slice_sites + ($slice_columns - 1) * $column_channel_sites}]
 set core_rows [expr {$slice_rows * $slice_height_rows + ($slice_rows - 1) * $row_channel_rows + $strip_rows}]
@@ -38,12 +46,44 @@ set slice_height [expr {$slice_height_rows * $row_height}]
 set column_pitch [expr {($slice_sites + $column_channel_sites) * $site_width}]
 set row_pitch [expr {($slice_height_rows + $row_channel_rows) * $row_height}]
 set strip_bottom [expr {$core_height - $strip_rows * $row_height}]
-puts [format "outline %.3f x %.3f um, strip from %.3f um" $core_width $core_height $strip_bottom]
+puts [format "outline %.3f x %.3f um, column channels %d sites, strip from %.3f um" $core_width $core_height \
+  $column_channel_sites $strip_bottom]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# M6 tracks
+# the slice pins are reached by vias from M6, whose landing on M5 must stay within the pin; the
+# platform's M6 tracks pass 24 nm inside the lower row's pins, which leaves the landing 3 nm over the
+# edge, so the track offset is chosen to leave the most room in the pins of both rows
+set pin_box [[$slice_master findMTerm clk] getBBox]
+set row_step [expr {round($row_pitch * $dbu)}]
+set m6 [[ord::get_db_tech] findLayer M6]
+set grid [$block findTrackGrid $m6]
+lassign [$grid getGridX] x_first x_second
+set m6_pitch [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+set best_offset 0
+set best_room -1
+for {set offset 0} {$offset < $m6_pitch} {incr offset} {
+  set room $m6_pitch
+  for {set row 0} {$row < $slice_rows} {incr row} {
+    set low [expr {$row * $row_step + [$pin_box yMin]}]
+    set high [expr {$row * $row_step + [$pin_box yMax]}]
+    set track [expr {$offset + int(ceil(double($low - $offset) / $m6_pitch)) * $m6_pitch}]
+    set room [expr {min($room, $track <= $high ? min($track - $low, $high - $track) : -1)}]
+  }
+  if {$room > $best_room} {
+    set best_room $room
+    set best_offset $offset
+  }
+}
+odb::dbTrackGrid_destroy $grid
+make_tracks M6 -x_offset [expr {$x_first / double($dbu)}] -x_pitch [expr {($x_second - $x_first) / double($dbu)}] \
+  -y_offset [expr {$best_offset / double($dbu)}] -y_pitch [expr {$m6_pitch / double($dbu)}]
+puts [format "M6 tracks from %.3f um, %.3f um inside the slice pins at least" [expr {$best_offset / double($dbu)}] \
+  [expr {$best_room / double($dbu)}]]
 
 # slice placement
 # slice s stands in column s mod 4, the first four in the upper row, all in R0 with pins north
@@ -86,6 +126,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # north pins
 # APB and rst_n over the control block, the input stream over the dispatcher and the result stream
 # over the collector, each group spread evenly over its span
+# the result stream's handshake and sideband pins come first, so that both streams' handshakes meet
+# where the dispatcher and the collector do, beside the core reset synchronizer that gates them
 proc port_names {pattern} {
   lsort -dictionary [lmap port [get_ports -quiet $pattern] {get_name $port}]
 }
@@ -98,10 +140,12 @@ proc spread {pins layer x0 x1 y} {
   }
 }
 set control_ports [concat [port_names apb_*] pclk presetn rst_n]
-set placed [concat $control_ports [port_names s_axis_*] [port_names m_axis_*]]
+set result_ports [concat [port_names {m_axis_tvalid m_axis_tready m_axis_tlast}] [port_names {m_axis_tid* m_axis_tuser*}] \
+  [port_names m_axis_tdata*]]
+set placed [concat $control_ports [port_names s_axis_*] $result_ports]
 spread $control_ports $north_layer $pin_margin $control_width $core_height
 spread [port_names s_axis_*] $north_layer $control_width $stream_split $core_height
-spread [port_names m_axis_*] $north_layer $stream_split [expr {$core_width - $pin_margin}] $core_height
+spread $result_ports $north_layer $stream_split [expr {$core_width - $pin_margin}] $core_height
 
 # west pins
 # each scan port stands beside the row of the slice that it reaches, so the top's own chains and the

@@ -1,6 +1,44 @@
 source flow/common/libraries.tcl
-read_db $::env(FLOW_RESULTS)/7_detail_place.odb
 source flow/top/settings.tcl
+
+# slice supply pins
+# the slice view also lists its M1 and M2 rails as supply pins, which no top metal reaches, and the
+# analysis then joins each slice to the grid at one point of a rail and draws its whole current there
+# (PSM-9101); a run-time copy of the view that keeps only its M5 straps as supply pins lets the current
+# enter through every via stack
+# the copy stays out of the DEF's folder, whose LEF files the GDS merge reads as well
+set view [open $::env(SLICE_LEF)]
+file mkdir $::env(FLOW_RESULTS)/ir
+set copy_path $::env(FLOW_RESULTS)/ir/spmv_slice_supply.lef
+set copy [open $copy_path w]
+set supply ""
+set skip 0
+foreach line [split [read $view] "\n"] {
+  if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line -> name]} {
+    set supply $name
+  } elseif {$supply ne "" && [regexp {^\s*END (\S+)\s*$} $line -> name] && $name eq $supply} {
+    set supply ""
+  }
+  if {$supply ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    set skip [expr {$layer ne $slice_pin_layer}]
+  } elseif {$supply eq "" || [regexp {^\s*END} $line]} {
+    set skip 0
+  }
+  if {!$skip} {
+    puts $copy $line
+  }
+}
+close $view
+close $copy
+
+read_lef $::env(TECH_LEF)
+foreach file [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  if {$file ne $::env(SLICE_LEF)} {
+    read_lef $file
+  }
+}
+read_lef $copy_path
+read_def $::env(FLOW_RESULTS)/7_detail_place.def
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the M5 straps repeat the slice's own, so the rails of the strip and the channels reach M8 the same
 # way as the slices do
 # vias above M6 take a cut pitch of their own, because the default arrays of the via rules break the
-# cut spacing there
+# cut spacing there, and the stacks from M5 to M8 keep to three rows of cuts, because a stack as tall as
+# an M8 strap leaves M6 pads wider than M6's 0.64 um limit
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -24,36 +25,45 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
   -offset $m9_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.2
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.2 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.2
 
 # slices
 # each M8 strap that crosses a slice drops a via stack onto the slice's M5 supply pins below it
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells spmv_slice \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.2
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.2 -max_rows $stack_rows
 
 pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# feed points for the drop analysis
+# feed points
+# the tile's upper grid lands on the M9 straps at the feed points, which are made the supply pins, so
+# that the drop analysis of the flow and that of sign-off feed the grid at the same places
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set m9 [[ord::get_db_tech] findLayer M9]
+set half [expr {round($mesh_width * $dbu / 2)}]
 foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
   set feeds [open $::env(FLOW_RESULTS)/feeds_$net_name.csv w]
   set volts [expr {$net_name eq "VDD" ? $supply_volts : 0.0}]
   set count 0
-  foreach wire [[$block findNet $net_name] getSWires] {
+  foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} {
         continue
       }
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      for {set y [expr {$feed_pitch / 2}]} {$y < [$core dy] / double($dbu)} {set y [expr {$y + $feed_pitch}]} {
-        puts $feeds [format "%.3f, %.3f, %.3f, %.3f" $x $y $mesh_width $volts]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      for {set y [expr {round($feed_pitch * $dbu / 2)}]} {$y < [$core dy]} {incr y [expr {round($feed_pitch * $dbu)}]} {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+        $pin setPlacementStatus FIRM
+        puts $feeds [format "%.3f, %.3f, %.3f, %.3f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $mesh_width $volts]
         incr count
       }
     }

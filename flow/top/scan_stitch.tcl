@@ -157,29 +157,38 @@ foreach entry $chains chain $top_ports {
 }
 close $report
 
-# tie cells left without loads
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads 0
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {[$pin isOutputSignal] && $net ne "NULL"} {
-      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+# tie cells and buffers left without loads
+# the RTL's tie of a scan output reaches the port through buffers; a buffer left behind keeps a net
+# named after the port, which the netlist writer would join to the port as a second driver
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      continue
     }
-  }
-  if {$loads == 0} {
+    set loads 0
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
-      if {$net ne "NULL" && [$pin isOutputSignal]} {
-        $pin disconnect
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-          odb::dbNet_destroy $net
-        }
+      if {[$pin isOutputSignal] && $net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      $pin disconnect
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
       }
     }
     odb::dbInst_destroy $inst
+    set removed 1
   }
 }
 

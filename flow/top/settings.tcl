@@ -5,7 +5,10 @@ set site_width 0.054
 set row_height 0.27
 set slice_columns 4
 set slice_rows 2
-set column_channel_sites 222
+# the column channels are as wide as their limit allows with the column pitch a whole number of M5
+# tracks, so that the slice pins, which stand on the slice's own M5 tracks, stand on the top's too
+set column_channel_limit 12.0
+set slice_pin_layer M5
 set row_channel_rows 44
 set strip_rows 96
 
@@ -41,13 +44,17 @@ set strap_offset 0.3
 set mesh_width 1.6
 set mesh_spacing 1.0
 set m8_pitch 6.4
+set stack_rows 3
 set m8_offset 3.2
-set m9_pitch 12.5
-set m9_offset 6.0
+# M9 repeats every 6.25 um, because the strip draws most of the top's own current and lies 17 to 43 um
+# from the nearest row of feed points, and at 12.5 um the M9 runs there alone dropped some 7 mV
+set m9_pitch 6.25
+set m9_offset 3.0
 
 # feed points
 # the tile's upper grid is modelled as a feed on every M9 strap at each 50 um step north, the pitch
-# of a fine bump array, so no point of an M9 strap is more than 25 um from a feed
+# of a fine bump array, so no point of an M9 strap is more than 25 um from a feed; each feed is a
+# supply pin on M9, a square as wide as the strap
 set feed_pitch 50.0
 set supply_volts 0.7
 set slice_power 0.019

@@ -1,0 +1,116 @@
+source flow/top/corners.tcl
+read_db $::env(FLOW_RESULTS)/8_cts.odb
+source flow/top/settings.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/common/layout_setup.tcl
+source flow/top/clock_reports.tcl
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_wire_rc -clock -layers $clock_wire_layers
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_layers -clock $clock_layers
+
+source flow/top/repair_modes.tcl
+
+# global route
+# over the slices only M6 and M7 are open, so overflow there is read before the detailed route
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbose
+
+# repair on global routes
+# electrical repair stays with placement: on global routes it buffers every net into or over a slice
+# against crosstalk, which no limit asks for (some 10,400 buffers), while the routes themselves break
+# no slew, load or fanout limit
+estimate_parasitics -global_routing
+foreach mode {mbist func} {
+  read_mode $mode
+  repair_timing -setup
+}
+free_test_inputs
+repair_timing -hold -hold_margin $hold_margin
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin
+
+# port buffers
+# setup repair can take out a port's buffer and leave some of its loads on the port net, so every input
+# that reaches more than its own buffer gets a buffer again
+set block [ord::get_db_block]
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  puts "buffered port [$net getName]"
+}
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_repaired.rpt
+
+# timing on global routes in functional mode
+read_mode func
+estimate_parasitics -global_routing
+set report $::env(FLOW_REPORTS)/global_route_timing.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+write_clock_levels $::env(FLOW_REPORTS)/global_route_clock_levels.rpt
+
+# detailed route
+lassign [split $route_layers -] bottom_layer top_layer
+detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+set violations 0
+set drc [open $::env(FLOW_REPORTS)/route_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type*" $line]} {
+    incr violations
+  }
+}
+close $drc
+if {$violations > 0} {
+  error "the router left $violations violations"
+}
+
+# fill
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# the database and DEF are written before extraction, which would drop the router's patches
+write_db $::env(FLOW_RESULTS)/final.odb
+write_def $::env(FLOW_RESULTS)/final.def
+write_verilog $::env(FLOW_RESULTS)/final.v
+
+# extracted timing in functional mode
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_RESULTS)/final.spef
+read_spef -corner SS $::env(FLOW_RESULTS)/final.spef
+read_spef -corner FF $::env(FLOW_RESULTS)/final.spef
+
+# reports
+set report $::env(FLOW_REPORTS)/route_timing.rpt
+set summary [open $report w]
+puts $summary "router violations $violations"
+close $summary
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_clock_skew -scenes SS >> $report
+report_clock_skew -hold -scenes FF >> $report
+report_checks -path_delay max -scenes SS -group_path_count 10 -format end >> $report
+report_checks -path_delay min -scenes FF -group_path_count 10 -format end >> $report
+report_checks -path_delay max -scenes SS -format full_clock_expanded -fields {cap slew fanout} \
+  > $::env(FLOW_REPORTS)/route_paths.rpt
+report_checks -path_delay min -scenes FF -format full_clock_expanded -fields {cap slew fanout} \
+  >> $::env(FLOW_REPORTS)/route_paths.rpt
+write_clock_levels $::env(FLOW_REPORTS)/route_clock_levels.rpt
+set utilization_report $::env(FLOW_REPORTS)/route_strip_utilization.rpt
+source flow/top/strip_utilization.tcl
