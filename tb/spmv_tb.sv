@@ -165,6 +165,17 @@ module spmv_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // scan inputs toggle through the random runs: with scan_en low they must change nothing, which the
+  // functional constraints rely on when they give the scan input paths the shift period
+  int unsigned scan_state = 32'h1F2E3D4C;
+
+  always @(posedge clk) begin
+    if (test_name == "random") begin
+      scan_state = next_random(scan_state);
+      scan_in <= {4{scan_state}};
+    end
+  end
+
   always @(posedge clk) begin
     if (cycle >= WATCHDOG_CYCLES)
       fail($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, cycle));

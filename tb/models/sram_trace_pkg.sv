@@ -20,11 +20,19 @@ package sram_trace_pkg;
     write_count++;
   endfunction
 
+  // a flattened netlist escapes the names of its instances, so escapes and the spaces that end them
+  // are dropped before the match
   function automatic bit path_contains(input string path, input string text);
-    if (text.len() == 0 || text.len() > path.len())
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, path.substr(i, i)};
+    end
+    if (text.len() == 0 || text.len() > plain.len())
       return 1'b0;
-    for (int i = 0; i <= path.len() - text.len(); i++) begin
-      if (path.substr(i, i + text.len() - 1) == text)
+    for (int i = 0; i <= plain.len() - text.len(); i++) begin
+      if (plain.substr(i, i + text.len() - 1) == text)
         return 1'b1;
     end
     return 1'b0;
