@@ -771,14 +771,36 @@ pins hang on the register tree, with no separate macro tree.
 Skew across all registers of both levels, including the port registers on
 either side of each slice boundary, must be at most 100 ps.
 
+The slice's tree is built from its clock pin with SLVT buffers alone, which
+keep it to about six stages (164 to 189 ps at SS before derating, against 194
+to 220 ps with LVT buffers). SLVT is barred from every other cell. Each SRAM
+clock pin gets a buffer of its own, driven from the net above its nearest
+register leaf, because the 25 fF pin hung on a leaf made the macro the
+tree's latest sink.
+
+The trunk is placed by script. Its buffers stand every 110 um along the
+channel between the slice rows, up to a root at the central channel crossing,
+which drives two hubs, each halfway between the upper and lower clock pins of
+two columns, so that the branches to the eight slice pins are equal. Trunk
+nets run on M6 and M7 at double width and spacing. The strip's own tree hangs
+on a branch padded until the slice clock pins lead the strip's registers by
+the slice's own insertion, so that registers of both levels are clocked
+together. The flat figures of the first pass are given in the record "Top
+level, first pass to GDS".
+
 
 Power grid
 ==========
 
 The slice grid uses M1 and M2 rails and M5 straps, with its supply pins on M5.
-The top adds a mesh on M8 and M9 that feeds the slices' M5 pins and the
-strip's grid through via stacks. The top's feed points model the tile's upper
-grid.
+The north pins take the M5 tracks along the slice's top edge, so no strap can
+reach the upper rail of the top row, and that row is left out of the
+floorplan. The top adds a mesh on M8 and M9 that feeds the slices' M5 pins and
+the strip's grid through via stacks of three rows of cuts, which keeps the M6
+pads under the deck's width limit. M9 repeats every 6.25 um, because the strip
+draws most of the top's own current and lies 17 to 43 um from the nearest
+feed points. The top's feed points are its M9 supply pins, which model the
+tile's upper grid.
 
 The static IR-drop limit of 3% of the supply on each rail is shared out
 between the levels because their drops add. A slice may drop 1.0% and the top

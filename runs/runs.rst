@@ -52,3 +52,25 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 router, 0 beyond stock
      - 4,753 (53.1%)
      - slice_route
+   * - top-route-1
+     - judged build
+     - spmv_engine
+     - GDS and whole sign-off
+     - +84.3
+     - 0
+     - +8.4
+     - 0% over capacity
+     - 1,754 (M6 via pads, M4 in the slice)
+     - 3,650 in the strip (27.1%)
+     - top_route
+   * - top-route-2
+     - 181ded4
+     - spmv_engine
+     - GDS and whole sign-off
+     - +29.3 (flat)
+     - 0
+     - +8.5 (flat)
+     - 0% over capacity
+     - deck still running at this record
+     - 3,650 in the strip (27.1%)
+     - top_route

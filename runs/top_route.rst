@@ -158,3 +158,45 @@ Not checked on the last build: DRC and the rest of the whole run. Its layout
 and timing groups were started again in build/signoff/spmv_engine.layout. Also
 unchecked: the drop at the slices' own power, which their run does not yet
 report, and the levels check, which needs a passing whole run of the slice.
+
+Second whole run
+================
+
+The last build (three-row via stacks, scan inputs on the shift period in the
+functional modes, tie buffers taken off the top's scan outputs, and the
+crossing and structure entries of the configuration) was judged whole at
+commit 181ded4 with ``signoff run signoff/spmv_engine.toml --record``. Every
+check read before this record was written passed except the drop::
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.1577 % (at most 2), 22.1 mV at u_slice4 (85.639, 83.673)
+           fail drop/VSS: 4.2797 % (at most 2), 30 mV at u_slice4 (85.818, 83.725)
+
+With each slice now drawing the 37.68 mW of its own run, the drop is worst at
+the slices' supply pins, which the abstract gives as the M1 and M2 rails as
+well as the M5 straps; each slice is then joined to the mesh at one point. The
+abstract must list its M5 straps alone, as the flow's own analysis does with
+a run-time copy (1.75%). The deck, level and goal checks were still running
+when this record was written.
+
+The project's flat timing on the same build (``make check-flat-timing``):
+
+.. code-block:: text
+
+   PASS  setup func SS          WNS 29.3 ps, TNS 0.0 ps
+   PASS  setup mbist SS         WNS 29.3 ps, TNS 0.0 ps
+   PASS  setup shift SS         WNS 201.5 ps, TNS 0.0 ps
+   PASS  hold func FF           WNS 8.5 ps, TNS 0.0 ps
+   PASS  hold mbist FF          WNS 8.5 ps, TNS 0.0 ps
+   PASS  hold shift FF          WNS 8.5 ps, TNS 0.0 ps
+   PASS  clock insertion        508.1 ps over 46512 flops, limit 595 ps
+   PASS  clock skew             38.2 ps, limit 100 ps
+
+The shift-mode hold miss of the earlier build (-45.2 ps from scan_in[112]) is
+gone with the shift-mode hold repair on the scan inputs.

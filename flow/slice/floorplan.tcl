@@ -11,6 +11,18 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list 0 0 $core_width $core_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# top row
+# the north pins take the M5 tracks along the edge, so no strap reaches the upper ground rail of the
+# top row, which was then fed only along its length from the west end (59 mV at the east end); the
+# row is removed, so no cell draws current from that rail
+set top_row {}
+foreach row [[ord::get_db_block] getRows] {
+  if {$top_row eq {} || [lindex [$row getOrigin] 1] > [lindex [$top_row getOrigin] 1]} {
+    set top_row $row
+  }
+}
+odb::dbRow_destroy $top_row
+
 # macros
 # every macro is found by its memory's name and kept flush with the south edge, so no short rows
 # are left beside it; MY turns the pins of val0 and of the x buffers east
@@ -64,6 +76,7 @@ foreach strip $strips {
   lassign $strip x height
   create_blockage -region [list $x 0 [expr {$x + $pin_strip}] $height] -soft
 }
+
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
