@@ -171,3 +171,36 @@ The slice's IR drop (1.0%) is unchecked until the testbench compiles. The fakera
 layout, so drc and lvs take them as black boxes from their LEF pins, and drc ran on 36 of the
 die's 156 windows. Timing through the macros rests on their typical-only view and is an estimate.
 Flat timing with the top was not run.
+
+Top row and the second whole run
+================================
+
+The whole run of the build above (``signoff run signoff/spmv_slice.toml
+--record``) passed every check but two::
+
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 8.3883 % (at most 1), 58.7 mV at input1498 (122.796, 115.02)
+   FAIL  gatesim      22 of 24 items passed
+           fail final/test=bist,sram_fault=u_slice5.u_val1: ... BIST_STATUS reads 0x00000002,
+           expected done with any-failed 1
+
+The drop lay along one rail only, the upper ground rail of the top row
+(59 mV at its east end, 1 mV at its west end, under 2 mV on every other row).
+The north pins take the M5 tracks along the edge, so no strap reaches that
+rail, and it was fed only along its length. The floorplan now leaves the top
+row out (commit f0a341d). Rebuilt and judged whole in a separate work tree of
+that commit, the slice routes at 53.8% with no router violation, and the drop
+passes::
+
+   PASS  ir           2 of 2 items passed
+   figures: ir_drop_pct=0.391 power_mw=37.91 setup_slack_ns=0.041958 hold_slack_ns=0.010549
+            clock_latency_ns=0.2373 clock_skew_ns=0.026228
+
+The gate-level run with a faulty macro did not inject its fault, because the
+flattened netlist gives the macro the instance name ``u_u_val1...``, which the
+memory model's match on ``u_slice5.u_val1`` missed; the match first dropped
+only the escapes, and that rerun still failed the same way. The model now
+requires each dot-separated part of the text to appear in order, and the RTL
+run of bist with the fault still passes; the gate-level run has not been
+repeated with it. The record figures in runs/signoff.csv are those of the
+rebuilt slice.
