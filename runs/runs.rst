@@ -74,3 +74,14 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - deck still running at this record
      - 3,650 in the strip (27.1%)
      - top_route
+   * - slice-route-2
+     - f0a341d
+     - spmv_slice, ROWS = 2
+     - GDS and whole sign-off
+     - +42.0
+     - 0
+     - +10.5
+     - within raw capacity
+     - 0 router, 0 beyond stock
+     - 4,742 (53.8%)
+     - slice_route
