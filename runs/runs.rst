@@ -71,7 +71,7 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0
      - +8.5 (flat)
      - 0% over capacity
-     - deck still running at this record
+     - 24 (M4 in the slice)
      - 3,650 in the strip (27.1%)
      - top_route
    * - slice-route-2

@@ -182,8 +182,18 @@ With each slice now drawing the 37.68 mW of its own run, the drop is worst at
 the slices' supply pins, which the abstract gives as the M1 and M2 rails as
 well as the M5 straps; each slice is then joined to the mesh at one point. The
 abstract must list its M5 straps alone, as the flow's own analysis does with
-a run-time copy (1.75%). The deck, level and goal checks were still running
-when this record was written.
+a run-time copy (1.75%). The whole run ended::
+
+   SIGNOFF FAIL spmv_engine (not signed off): 25 passed; failed: ir, drc, levels, goals
+   fail rule/M4.S.2: 24 of 'Min. horizontal spacing between M4 : 40nm' at (483.04, 175.19) ...
+   fail spmv_slice: build/signoff/spmv_slice/report.json says FAIL
+   fail bench_mult_slots_per_cycle: 64 (at least 126)
+
+The three-row via stacks cleared every M6 width marker. The M4 markers lie
+inside the slices, 38 nm from the pin shapes of the stacked x-buffer macros,
+and belong to the slice's layout; the slice's own deck sampled windows that
+miss them. The level check read the slice's run on the build before its top
+row was left out, and the goal is the locked bar for ROWS = 4.
 
 The project's flat timing on the same build (``make check-flat-timing``):
 
