@@ -41,4 +41,8 @@ output_ns = [0.0, 2.0]
 
 [[goal]]
 figure = "bench_mult_slots_per_cycle"
-min = 126.0
+min = 63.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 142200.0

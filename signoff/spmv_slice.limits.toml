@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["func", "mbist"]
 period_ns = 1.111
 uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 14260.0
