@@ -1,0 +1,258 @@
+import csv
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+MEMORIES = [("desc", 64), ("val0", 128), ("val1", 128), ("xbuf0", 64), ("xbuf1", 64)]
+
+LEF = """
+MACRO SDFHx1
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN D
+    DIRECTION INPUT ;
+  END D
+  PIN SE
+    DIRECTION INPUT ;
+  END SE
+  PIN SI
+    DIRECTION INPUT ;
+  END SI
+  PIN QN
+    DIRECTION OUTPUT ;
+  END QN
+END SDFHx1
+MACRO BUFx2
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END BUFx2
+MACRO INVx1
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END INVx1
+MACRO AND2x2
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END AND2x2
+MACRO fakeram_256x64
+  PIN clk
+    DIRECTION INPUT ;
+  END clk
+  PIN ce_in
+    DIRECTION INPUT ;
+  END ce_in
+  PIN rd_out[0]
+    DIRECTION OUTPUT ;
+  END rd_out[0]
+END fakeram_256x64
+MACRO fakeram_256x128
+  PIN clk
+    DIRECTION INPUT ;
+  END clk
+  PIN ce_in
+    DIRECTION INPUT ;
+  END ce_in
+  PIN rd_out[0]
+    DIRECTION OUTPUT ;
+  END rd_out[0]
+END fakeram_256x128
+MACRO spmv_slice
+  PIN clk
+    DIRECTION INPUT ;
+  END clk
+""" + "".join(f"  PIN bist_fail[{m}]\n    DIRECTION OUTPUT ;\n  END bist_fail[{m}]\n" for m in range(5)) + \
+    "".join(f"  PIN scan_in[{c}]\n    DIRECTION INPUT ;\n  END scan_in[{c}]\n"
+            f"  PIN scan_out[{c}]\n    DIRECTION OUTPUT ;\n  END scan_out[{c}]\n" for c in range(2)) + "END spmv_slice\n"
+
+
+def flop(name, d, qn, clock="clk", si="scan_en"):
+    return f"  SDFHx1 \\{name} (.CLK({clock}), .D({d}), .QN({qn}), .SE(scan_en), .SI({si}));\n"
+
+
+# a slice with five collars, each compared against its macro and driving its own fail pin
+def slice_netlist(missing=None):
+    lines = ["module spmv_slice (clk, scan_en, func_ce, bist_fail);\n", "  input clk;\n", "  input scan_en;\n",
+             "  input func_ce;\n", "  output [4:0] bist_fail;\n"]
+    lines.append(flop("bist_en_q$_DFF_P_ ", "func_ce", "bist_en_qn"))
+    for bit, (memory, width) in enumerate(MEMORIES):
+        lines.append(f"  AND2x2 select_{bit} (.A(bist_en_qn), .B(func_ce), .Y(ce_{bit}));\n")
+        lines.append(f"  fakeram_256x{width} \\u_{memory}.g_sram.u_sram.u_macro  (.clk(clk), .ce_in(ce_{bit}), "
+                     f".rd_out({{rd_{bit}}}));\n")
+        if memory != missing:
+            lines.append(flop(f"u_{memory}.check$_SDFF_PP0_ ", "func_ce", f"check_{bit}"))
+            lines.append(f"  AND2x2 compare_{bit} (.A(check_{bit}), .B(rd_{bit}), .Y(mismatch_{bit}));\n")
+            lines.append(f"  AND2x2 sticky_{bit} (.A(mismatch_{bit}), .B(fail_{bit}), .Y(fail_next_{bit}));\n")
+            lines.append(flop(f"u_{memory}.fail$_DFF_P_ ", f"fail_next_{bit}", f"fail_{bit}"))
+        else:
+            lines.append(f"  BUFx2 hold_{bit} (.A(func_ce), .Y(fail_{bit}));\n")
+        lines.append(flop(f"bist_fail[{bit}]$_DFF_P_ ", f"fail_{bit}", f"port_{bit}"))
+        lines.append(f"  INVx1 port_driver_{bit} (.A(port_{bit}), .Y(bist_fail[{bit}]));\n")
+    lines.append("endmodule\n")
+    return "".join(lines)
+
+
+# an engine whose APB fail bit 5 s + m comes from pin m of slice s, unless a swap is planted
+def engine_netlist(swap=None):
+    lines = ["module spmv_engine (clk, pclk, scan_en);\n", "  input clk;\n", "  input pclk;\n", "  input scan_en;\n"]
+    for index in range(8):
+        pins = [f"fail_{index}_{m}" for m in reversed(range(5))]
+        lines.append(f"  spmv_slice u_slice{index} (.clk(clk), .bist_fail({{{', '.join(pins)}}}));\n")
+    for number in range(40):
+        source = f"fail_{number // 5}_{number % 5}"
+        if swap and number in swap:
+            other = swap[1] if number == swap[0] else swap[0]
+            source = f"fail_{other // 5}_{other % 5}"
+        lines.append(f"  BUFx2 column_{number} (.A({source}), .Y(column_{number}));\n")
+        lines.append(flop(f"u_ctrl.bist_result[{number}]$_DFFE_PP_ ", f"column_{number}", f"result_{number}"))
+        lines.append(flop(f"u_apb.bist_fail_q[{number}]$_DFFE_PP_ ", f"result_{number}", f"register_{number}", "pclk"))
+    lines.append("endmodule\n")
+    return "".join(lines)
+
+
+# a DEF of one level with chains of scan flops; each chain is a list of (flop, clock port), where
+# ("u_slice0:c", None) stands for chain c of a hardened slice
+def scan_def(chains, slices=()):
+    components = []
+    nets = []
+    pins = ["    - clk + NET clk + DIRECTION INPUT + USE CLOCK ;\n",
+            "    - pclk + NET pclk + DIRECTION INPUT + USE CLOCK ;\n"]
+    for index, flops in enumerate(chains):
+        pins.append(f"    - scan_in[{index}] + NET scan_in[{index}] + DIRECTION INPUT + USE SIGNAL ;\n")
+        pins.append(f"    - scan_out[{index}] + NET scan_out[{index}] + DIRECTION OUTPUT + USE SIGNAL ;\n")
+        net = f"scan_in[{index}]"
+        connections = [f"( PIN scan_in[{index}] )"]
+        for name, clock in flops:
+            if name.startswith("u_slice"):
+                instance, chain = name.split(":")
+                nets.append(f"    - {net} {' '.join(connections)} ( {instance} scan_in[{chain}] ) + USE SIGNAL ;\n")
+                net = f"{instance}_out_{chain}"
+                connections = [f"( {instance} scan_out[{chain}] )"]
+                continue
+            components.append(f"    - {name} SDFHx1 + PLACED ( 0 0 ) N ;\n")
+            nets.append(f"    - {net} {' '.join(connections)} ( {name} SI ) + USE SIGNAL ;\n")
+            net = f"{name}_q"
+            connections = [f"( {name} QN )"]
+        nets.append(f"    - scan_out[{index}] {' '.join(connections)} ( PIN scan_out[{index}] ) + USE SIGNAL\n"
+                    "      + ROUTED M2 ( 0 0 ) ( 10 * ) ;\n")
+    for instance in slices:
+        components.append(f"    - {instance} spmv_slice + FIXED ( 0 0 ) N ;\n")
+    clocks = {}
+    for flops in chains:
+        for name, clock in flops:
+            if not name.startswith("u_slice"):
+                clocks.setdefault(clock, []).append(f"( {name} CLK )")
+    for instance in slices:
+        clocks.setdefault("clk", []).append(f"( {instance} clk )")
+    for clock, loads in clocks.items():
+        nets.append(f"    - {clock} ( PIN {clock} ) {' '.join(loads)} + USE CLOCK ;\n")
+    return ("VERSION 5.8 ;\nDESIGN test ;\n"
+            f"COMPONENTS {len(components)} ;\n{''.join(components)}END COMPONENTS\n"
+            f"PINS {len(pins)} ;\n{''.join(pins)}END PINS\n"
+            f"NETS {len(nets)} ;\n{''.join(nets)}END NETS\nEND DESIGN\n")
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "handoff", script), *arguments],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+class HandoffMaps(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.addCleanup(self.folder.cleanup)
+        self.lef = self.path("cells.lef", LEF)
+        self.recorded = self.path("signoff.csv", "name,figure,value\nspmv_engine,bench_bist_cycles,2592\n")
+
+    def path(self, name, text):
+        path = os.path.join(self.folder.name, name)
+        with open(path, "w") as file:
+            file.write(text)
+        return path
+
+    def bist(self, slice_text, engine_text, recorded=None):
+        return run("bist_map.py", "--lef", self.lef, "--slice-netlist", self.path("slice.v", slice_text),
+                   "--engine-netlist", self.path("engine.v", engine_text), "--recorded", recorded or self.recorded,
+                   "--output", os.path.join(self.folder.name, "bist_map.csv"))
+
+    def scan(self, slice_chains, engine_chains=None):
+        arguments = ["--lef", self.lef, "--slice-def", self.path("slice.def", scan_def(slice_chains)),
+                     "--slice-map", os.path.join(self.folder.name, "slice_scan.csv")]
+        if engine_chains is not None:
+            arguments += ["--engine-def", self.path("engine.def", scan_def(engine_chains, ["u_slice0"])),
+                          "--engine-map", os.path.join(self.folder.name, "engine_scan.csv")]
+        return run("scan_map.py", *arguments)
+
+    def assertFails(self, outcome, text):
+        status, output = outcome
+        self.assertNotEqual(status, 0, output)
+        self.assertIn(text, output)
+
+    def test_bist_map_of_a_whole_design(self):
+        status, output = self.bist(slice_netlist(), engine_netlist())
+        self.assertEqual(status, 0, output)
+        self.assertIn("2584 cycles", output)
+        with open(os.path.join(self.folder.name, "bist_map.csv")) as file:
+            rows = list(csv.DictReader(file))
+        self.assertEqual(len(rows), 40)
+        self.assertEqual((rows[37]["instance"], rows[37]["register"], rows[37]["bit"]),
+                         ("u_slice7.u_val1.g_sram.u_sram.u_macro", "BIST_FAIL1", "5"))
+
+    def test_bist_map_with_a_collar_missing(self):
+        self.assertFails(self.bist(slice_netlist(missing="val1"), engine_netlist()), "collar u_val1 is missing")
+
+    def test_bist_map_with_fail_pins_crossed(self):
+        self.assertFails(self.bist(slice_netlist(), engine_netlist(swap=(13, 14))), "fail bit 13 comes from u_slice2")
+
+    def test_bist_map_with_a_bench_figure_far_off(self):
+        recorded = self.path("far.csv", "name,figure,value\nspmv_engine,bench_bist_cycles,3100\n")
+        self.assertFails(self.bist(slice_netlist(), engine_netlist(), recorded), "do not agree")
+
+    def test_scan_map_of_both_levels(self):
+        slice_chains = [[("a0", "clk"), ("a1", "clk")], [("b0", "clk")]]
+        engine_chains = [[("u_slice0:0", None)], [("u_slice0:1", None)], [("t0", "clk"), ("t1", "clk")], [("p0", "pclk")]]
+        status, output = self.scan(slice_chains, engine_chains)
+        self.assertEqual(status, 0, output)
+        with open(os.path.join(self.folder.name, "engine_scan.csv")) as file:
+            rows = list(csv.DictReader(file))
+        self.assertEqual([(r["length"], r["inverts"], r["clock"], r["lies_in"]) for r in rows],
+                         [("2", "0", "clk", "u_slice0 chain 0"), ("1", "1", "clk", "u_slice0 chain 1"),
+                          ("2", "0", "clk", "top"), ("1", "1", "pclk", "top")])
+
+    def test_scan_map_with_a_chain_on_two_clocks(self):
+        self.assertFails(self.scan([[("a0", "clk"), ("a1", "pclk")]]), "mixes clocks")
+
+    def test_scan_map_with_a_chain_crossing_into_a_slice(self):
+        self.assertFails(self.scan([[("a0", "clk")], [("b0", "clk")]], [[("t0", "clk"), ("u_slice0:0", None)], [("u_slice0:1", None)]]),
+                         "enters u_slice0")
+
+    def test_scan_map_with_a_broken_chain(self):
+        text = scan_def([[("a0", "clk"), ("a1", "clk")]])
+        text = re.sub(r"\( a1 SI \)", "", text)
+        arguments = ["--lef", self.lef, "--slice-def", self.path("broken.def", text),
+                     "--slice-map", os.path.join(self.folder.name, "broken.csv")]
+        self.assertFails(run("scan_map.py", *arguments), "leads to 0 scan stages")
+
+
+if __name__ == "__main__":
+    unittest.main()
