@@ -125,6 +125,7 @@ include flow/top.mk
 include tools/equivalence.mk
 include checks/checks.mk
 include ci.mk
+include handoff.mk
 
 FORCE:
 .PHONY: FORCE synth-slice floorplan-slice place-slice route-slice slice-views ci-flow clean-flow

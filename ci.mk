@@ -40,18 +40,3 @@ signoff: signoff-top
 	$(MAKE) own-checks
 
 .PHONY: signoff signoff-slice signoff-top
-
-# hand-off views of both levels: GDS, the slice's abstract and timing views, netlists, parasitics,
-# constraints by mode, and the scan maps (chain, clock, length, first and last flop; chain c runs from
-# scan_in[c] to scan_out[c])
-HANDOFF_DIR := build/handoff
-handoff: route-slice slice-views route-top
-	mkdir -p $(HANDOFF_DIR)/spmv_slice $(HANDOFF_DIR)/spmv_engine
-	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/views/* $(HANDOFF_DIR)/spmv_slice/
-	cp $(SLICE_DIR)/reports/scan_chains.rpt $(HANDOFF_DIR)/spmv_slice/scan_map.txt
-	cp constraints/spmv_slice.*.sdc $(HANDOFF_DIR)/spmv_slice/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF_DIR)/spmv_engine/
-	cp $(TOP_REPORTS)/scan_chains.rpt $(HANDOFF_DIR)/spmv_engine/scan_map.txt
-	cp constraints/spmv_engine.*.sdc $(HANDOFF_DIR)/spmv_engine/
-
-.PHONY: handoff

@@ -218,6 +218,21 @@ class HandoffMaps(unittest.TestCase):
         self.assertEqual((rows[37]["instance"], rows[37]["register"], rows[37]["bit"]),
                          ("u_slice7.u_val1.g_sram.u_sram.u_macro", "BIST_FAIL1", "5"))
 
+    def test_bist_map_from_a_sign_off_report(self):
+        report = self.path("report.json", '{"verdict": "FAIL", "figures": {"bench_bist_cycles": 2592}}')
+        status, output = run("bist_map.py", "--lef", self.lef, "--slice-netlist", self.path("slice.v", slice_netlist()),
+                             "--engine-netlist", self.path("engine.v", engine_netlist()), "--report", report,
+                             "--output", os.path.join(self.folder.name, "bist_map.csv"))
+        self.assertEqual(status, 0, output)
+        self.assertIn("+8 against the run", output)
+
+    def test_bist_map_from_a_report_without_the_figure(self):
+        report = self.path("report.json", '{"verdict": "PARTIAL", "figures": {}}')
+        outcome = run("bist_map.py", "--lef", self.lef, "--slice-netlist", self.path("slice.v", slice_netlist()),
+                      "--engine-netlist", self.path("engine.v", engine_netlist()), "--report", report,
+                      "--output", os.path.join(self.folder.name, "bist_map.csv"))
+        self.assertFails(outcome, "0 BIST cycle figures")
+
     def test_bist_map_with_a_collar_missing(self):
         self.assertFails(self.bist(slice_netlist(missing="val1"), engine_netlist()), "collar u_val1 is missing")
 
