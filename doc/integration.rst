@@ -1,0 +1,482 @@
+===========================================
+Sparse matrix-vector engine integration
+===========================================
+
+``spmv_engine`` is delivered as one hard block for each compute tile of the
+accelerator. It holds eight copies of the hardened slice ``spmv_slice``
+(``u_slice0`` to ``u_slice7``, five SRAM macros each) under a north strip of
+its own logic, and it is built in ASAP7 for a 0.9 GHz core clock. The slice is
+also delivered on its own, as an abstract with timing views, because the top
+is timed and routed against it. Behaviour at the ports and registers is given
+in the Interface document, and the design in the Specification.
+
+Each figure below names the run that made it, from the table of runs in
+Runs. Figures marked as placeholders are not yet measured and will come from
+the release run. Figures that rest on the SRAM macros' typical-only view are
+estimates. The design is not signed off (section Estimated and unchecked
+items).
+
+
+Slice abstract
+==============
+
+Outline and layers
+------------------
+
+The slice is a rectangle of 123.93 x 115.02 um (2,295 sites by 426 rows of
+0.054 x 0.27 um), with its origin at the southwest corner and placed in R0.
+It routes on M1 to M5, and the abstract obstructs M1 to M5 over the whole
+outline, so the top may cross a slice on M6 and above only. The five SRAMs
+stand in a row along the south edge and are covered by the same obstruction.
+
+Pins
+----
+
+Every signal pin is on the north edge, on M5, as a 0.024 x 0.084 um shape on
+the slice's own M5 tracks. The pins are spread from 0.5 um inside the west
+corner to 0.5 um inside the east corner in the order below, west to east.
+The load groups stand over the two SRAM gaps, the result pins over the
+accumulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins, west to east
+     - Position
+   * - ld_data[64] to ld_data[255]
+     - over the value gap, west end
+   * - job\_\*, bist\_\*, clk, rst_n, test_mode, scan_en, scan_in[13:0],
+       scan_out[13:0]
+     - middle of the edge, clk at x = 59.23 um
+   * - res_credit, res_data[127:0], res_row[7:0], res_valid
+     - over the accumulators, x = 68.8 to 104.0 um
+   * - ld_data[0] to ld_data[63], ld_addr, ld_kind, ld_valid
+     - over the x gap, east end
+
+Supply pins and straps
+----------------------
+
+The slice grid has M1 and M2 rails on every row and M5 straps that run the
+full height. The straps are 0.12 um wide, in VDD and VSS pairs 0.072 um apart,
+and repeat every 5.4 um from an offset of 0.3 um. The supply pins are the M5
+straps, which the top reaches from its M8 mesh through via stacks. The rails
+of M1 and M2 are not pins, because a top that joins a slice only where rails
+meet its grid feeds the whole slice through one point (record Top level, first
+pass to GDS, section Static drop). The top row of the core is left out of the
+floorplan, because the north pins take the M5 tracks along that edge and no
+strap can reach its upper rail.
+
+Clock
+-----
+
+clk is the only clock pin. The slice tree is built from the pin with SLVT
+buffers and has about six levels. Each SRAM clock pin has a buffer of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Insertion from the clk pin to the registers, 5% derates (ps)
+     - mean
+     - earliest
+     - latest
+   * - SS
+     - 185.5
+     - 164.1
+     - 207.4
+   * - FF
+     - 119.5
+     - 101.4
+     - 138.8
+
+These figures were read off the routed slice of run slice-route, and the
+top's clock balancing uses them. The
+sign-off run slice-route-2 reports 237.3 ps of latency and 26.2 ps of skew,
+counted with the driving cell on the pin.
+
+The top must bring the clock to each slice pin early by the slice's own
+insertion, so that the slice registers are clocked together with the top's
+registers. At SS the pin must lead the mean arrival at the top's port
+registers by 185.5 ps. Because no register may be reached later than 595 ps
+after the engine's corner pin, the late arrival at a slice pin must be at most
+595 - 207.4 = 387.6 ps after the corner pin at SS. The routed engine has its
+slice pins at 276 to 310 ps (mean of early and late, run top-route-2).
+
+Port budgets
+------------
+
+Every functional slice port is registered on the slice side, so each boundary
+path is a wire between a top register and a slice register. The budgets are
+set against the mean clock arrival at the slice registers and are the same
+in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Reason
+   * - all inputs
+     - 0 to 400 ps
+     -
+     - pays for the top's column register (about 105 ps derated), half the
+       100 ps skew bound, and about 245 ps of repeated route down to a
+       lower-row pin. The slice keeps 711 ps to its port register, 676 ps
+       after the setup uncertainty.
+   * - all outputs
+     -
+     - 0 to 600 ps
+     - a slice output leaves a register through at most a buffer, so 600 ps
+       are left to the top for the route back over the upper row (about
+       510 ps), its setup (about 40 ps) and half the skew bound
+
+The modes differ only in what is held constant. In the functional mode
+scan_en and test_mode are 0 and the BIST select is off. In the memory BIST
+mode scan_en and test_mode are 0 and the BIST select is on. In scan shift
+scan_en and test_mode are 1 and the period is 10 ns. test_mode, scan_en and
+scan_in are the only inputs without a boundary register.
+
+Drive and load
+--------------
+
+Inputs are driven by a BUFx4f_ASAP7_75t_R and outputs load 8 fF, at both
+levels. The Liberty views are written without the input driver, because the
+model would count its delay into every arc. A top that uses the views must
+therefore time the slice inputs from its own drivers.
+
+Power and static drop
+---------------------
+
+The slice draws 37.9 mW at the workload (run slice-route-2, estimate). Of
+this, the analysis of static drop takes 3 mW for each 256x64 macro and 5 mW for
+each 256x128 macro, 19 mW in all. The 3% drop limit is shared out as 1.0%
+inside the slice and 2.0% in the top, because their drops add. The slice
+drops 0.39% (run slice-route-2).
+
+
+Engine
+======
+
+Outline and pins
+----------------
+
+The engine is 530.874 x 267.84 um (142,189 um\ :sup:`2`, run top-route-2),
+against a limit of 142,200 um\ :sup:`2`. The release outline may be smaller
+(placeholder). The slices stand in two rows of four, all in R0, below a strip
+of 96 rows along the north edge. The top routes on M1 to M7 and uses M6 and
+M7 over the slices. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - apb\_\*, pclk, presetn, rst_n
+     - north
+     - M7
+     - west end, x = 1.2 to 39.8 um
+   * - s_axis\_\*
+     - north
+     - M7
+     - x = 40.4 to 260.5 um, above the dispatcher
+   * - m_axis\_\*
+     - north
+     - M7
+     - x = 261.8 to 528.9 um, above the collector
+   * - test_mode, scan_en, scan_in, scan_out
+     - west
+     - M4 and M6, alternating, 0.108 um pitch
+     - each scan port beside the slice row or the strip that its chain
+       lies in
+   * - clk
+     - southwest corner
+     - M6
+     - x = 0, y = 0.99 um
+
+Power grid and supply pins
+--------------------------
+
+The engine adds a mesh on M8 and M9 over its whole outline. M8 straps are
+1.6 um wide in pairs 1.0 um apart and repeat every 6.4 um. M9 straps have the
+same width and spacing and repeat every 6.25 um, half the pitch first drawn,
+because the strip draws most of the top's own current and lies 17 to 43 um
+from the nearest feed. Via stacks of three rows of cuts join the M8 straps to
+the slices' M5 straps and to the strip's own grid.
+
+The supply pins model the tile's upper grid as a fine bump array. Each M9
+strap carries a pin every 50 um north, starting 25 um from the south edge,
+as a square as wide as the strap, so no point of a strap is more than 25 um
+from a feed. The tile must feed every such pin. The routed database handed
+off now also lists the ends of its M1, M2 and M8 grid at the die edge as
+supply pins. They are not feed points and may be left open.
+
+Clock
+-----
+
+The core clock enters at the southwest corner, where the tile's clock spine
+ends. A trunk placed by script runs along the channel between the slice rows
+to a root at the centre and branches with matched delay to the eight slice
+pins and to the strip's tree. The spine must treat the corner pin as a sink
+with an insertion delay inside the engine of 508.1 ps at SS (flat, with the
+5% derates, run top-route-2) and a limit of 595 ps. The skew across all
+registers of both levels is 38.2 ps against 100 ps (run top-route-2). pclk
+enters on the north edge, beside the register file.
+
+Resets
+------
+
+rst_n resets the clk domain and presetn the pclk domain. Both assert
+asynchronously and are released through a two-flop synchronizer in their own
+domain, so no order of release is required and either domain can be reset
+alone. The effect of each reset alone is given in Interface, section Resets,
+and summarised here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect seen at the ports
+   * - rst_n
+     - s_axis_tready and m_axis_tvalid drop in the cycle rst_n asserts. Jobs,
+       queues, error flags, counters and any BIST run are lost, and a BIST
+       run reads aborted. SRAM contents are kept. s_axis_tready rises after
+       the fourth clk edge that follows the release, so the first beat can be
+       taken at the fifth. APB writes that must cross to the clk domain wait
+       until it is out of reset.
+   * - presetn
+     - apb_pready is low until two pclk edges after the release, and the
+       register file returns to its reset values. Both streams and running
+       jobs carry on. A BIST run in progress completes but is not reported.
+
+Port budgets
+------------
+
+The tile network must meet these budgets. They are taken against the mean
+clock arrival at the engine's port registers, with a 0 ps minimum delay for
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Modes
+   * - s_axis\_\*, m_axis\_\*
+     - 500 ps
+     - 555 ps
+     - every mode, against clk
+   * - apb\_\*
+     - 2.0 ns
+     - 2.0 ns
+     - every mode, against pclk
+   * - test_mode, scan_en, scan_in[124:0], scan_out[124:0]
+     - 500 ps
+     - 555 ps
+     - every mode, against clk
+   * - scan_in[125], scan_out[125]
+     - 2.0 ns
+     - 2.0 ns
+     - every mode, against pclk, since that chain holds the pclk flops
+   * - rst_n, presetn
+     - asynchronous
+     -
+     - bounded at 1,111 ps to the synchronizers
+
+The port constraints take the mean clock arrival from a helper of the sign-off
+environment (``at_mean_arrival``). Outside it, the same reference is a
+``-reference_pin`` on the port registers' clock pins. Inputs are driven by a
+BUFx4f_ASAP7_75t_R and outputs load 8 fF.
+
+Scan
+----
+
+Scan shift runs both clocks at 10 ns (100 MHz) with test_mode and scan_en
+held at 1. test_mode also bypasses the reset synchronizers, which are the
+only flops off the chains, and opens the clock gates. The engine has 126
+chains, each from scan_in[k] to scan_out[k]. Bit 14 s + c is chain c of slice
+s, and bits 112 to 125 are the strip's own chains. A full load takes 377
+shift cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Chains (run top-route-2)
+     - Clock
+     - Flops
+     - Lie in
+   * - 0 to 111
+     - clk
+     - 376 or 377
+     - slice s = k / 14, its chain k mod 14
+   * - 112 to 124
+     - clk
+     - 333 or 334
+     - the strip
+   * - 125
+     - pclk
+     - 200
+     - the strip
+
+Every scan flop passes the inverse of its data on (SDFH, QN output), so a
+chain of odd length inverts. The scan map gives each chain's length,
+inversion and first and last flop.
+
+Memory BIST over APB
+--------------------
+
+BIST runs March C- on all 40 macros in one parallel pass at the core clock.
+Macro m of slice s is macro 5 s + m, with m = 0 for desc, 1 val0, 2 val1,
+3 xbuf0 and 4 xbuf1. Its pass or fail bit is bit 5 s + m of BIST_FAIL0 for
+macros 0 to 31 and bit 5 s + m - 32 of BIST_FAIL1 for macros 32 to 39. The
+BIST map lists each macro with its instance, collar and bit.
+
+#. Read STATUS (0x008) until bit 16 reads 1, so the clk domain is out of
+   reset.
+#. Write 1 to BIST_CTRL (0x010). The write completes when the clk domain has
+   accepted the start, and BIST_STATUS (0x014) then reads busy (1).
+#. The engine stops the input stream at the next packet boundary (STATUS bit
+   17 reads 1), lets running and pending jobs finish their reads and lets
+   loads in flight land. Results of finished jobs still leave on m_axis.
+#. The run then takes 2,584 clk cycles: 8 to settle, 2,560 accesses (10
+   operations on each of 256 words) and 16 to drain the compares. That is
+   2.87 us at 0.9 GHz. Poll BIST_STATUS until bits 1:0 read done (2), or
+   aborted (3) after a clk reset.
+#. Read BIST_STATUS bit 8 (any macro failed), BIST_FAIL0 (0x018) and
+   BIST_FAIL1 (0x01C). They are valid only while BIST_STATUS reads done.
+#. Reload descriptors, values and x, because every SRAM content is lost.
+
+The testbench measures 2,592 cycles from the end of the start write to the
+first read that returns done, which adds the synchronizers and the polling
+read to the run. A write to BIST_CTRL while a run is busy returns
+apb_pslverr and has no effect.
+
+Power by mode
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Mode
+     - Engine
+     - Source
+   * - functional, workload
+     - 312.3 mW
+     - run top-route-2, estimate
+   * - memory BIST
+     - placeholder
+     - not measured
+   * - scan shift
+     - placeholder
+     - not measured
+
+The static drop of the engine is 3.16% on VDD and 4.28% on VSS at the slices'
+supply pins (run top-route-2), against its 2.0% share. That run read an
+abstract whose M1 and M2 rails were also supply pins. With the M5 straps
+alone, the flow's own analysis gives 1.75%.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views into build/handoff from the routed
+database of each level and the sign-off run that judged it. It stops if the
+sign-off run read another database than the routed one. The file runs.txt
+names, for each level, the database, the sign-off run and its verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 40 22
+
+   * - File
+     - Use
+     - Made by
+   * - spmv_slice/spmv_slice.lef
+     - abstract for the top's floorplan and routing
+     - slice flow, views
+   * - spmv_slice/spmv_slice\_{SS,TT,FF}.lib
+     - timing of the slice as a cell, one corner each
+     - slice flow, views
+   * - spmv_slice/spmv_slice.gds
+     - slice layout, merged into the engine's GDS
+     - slice flow, GDS merge
+   * - spmv_slice/spmv_slice.v
+     - slice netlist, for flat timing and gate-level simulation
+     - sign-off run of the slice
+   * - spmv_slice/spmv_slice\_{SS,TT,FF}.spef
+     - slice parasitics for flat timing
+     - sign-off run of the slice
+   * - spmv_slice/constraints
+     - slice constraints by mode (func, mbist, shift)
+     - committed
+   * - spmv_slice/spmv_slice_scan_map.csv
+     - the slice's 14 chains
+     - scan map script, from the slice's routed DEF
+   * - spmv_engine/spmv_engine.gds
+     - engine layout with the slices in place
+     - top flow, GDS merge
+   * - spmv_engine/spmv_engine.v
+     - engine netlist with spmv_slice as a cell
+     - sign-off run of the engine
+   * - spmv_engine/spmv_engine\_{SS,TT,FF}.spef
+     - engine parasitics, slices as cells
+     - sign-off run of the engine
+   * - spmv_engine/constraints
+     - engine constraints by mode
+     - committed
+   * - spmv_engine/spmv_engine_scan_map.csv
+     - all 126 chains with the slice each lies in
+     - scan map script, from both routed DEFs
+   * - spmv_engine/spmv_engine_bist_map.csv
+     - the 40 macros, their collars and fail bits
+     - BIST map script, from both netlists and the register map
+   * - spmv_engine/spmv_engine_bist_run.txt
+     - the March C- run and its cycle count against the testbench's
+     - BIST map script
+
+The SPEF of the three corners are one extraction, because the kit has one set
+of RC rules. The sign-off run writes them with its own via resistances, so
+they differ from the flow's own parasitics. Flat timing reads the engine's
+SPEF and each slice copy's with ``read_spef -path u_sliceN``. The mode
+constraints source the base and port files from a folder named constraints,
+and are read from the level's folder.
+
+The BIST map script stops if a collar is missing from the slice netlist, if
+a fail flag does not compare its own macro's read data, if a macro has no
+BIST select at its chip enable, or if an APB fail bit is not loaded from its
+own slice pin. It also stops if the testbench's cycle count is more than 27
+cycles above or 14 below the run. The scan map script stops on a chain that
+is broken, mixes clocks, crosses a slice boundary or misses a scan flop.
+
+
+Estimated and unchecked items
+=============================
+
+- The SRAM macros have a typical-only timing view. They are derated by 10% in
+  every mode and corner, and every SRAM path and power figure is an estimate.
+- The macros have no layout. DRC and LVS take them as black boxes from their
+  abstracts, and the GDS holds only their pins.
+- DRC of the slice ran on 36 of the die's 156 sample windows. The engine's
+  DRC found 24 M4 spacing markers inside the slice at the stacked x buffers
+  (run top-route-2) that the slice's own run missed. They are open.
+- The engine's static drop is open (section Power by mode). It was judged
+  with a slice abstract whose M1 and M2 rails were also supply pins, and it
+  is unchecked with the abstract described in section Supply pins and
+  straps.
+- The gate-level BIST run with a faulty macro is open at the slice, because
+  the flattened netlist renames the macro instance. The RTL run passes.
+- Power in the memory BIST and scan shift modes has not been measured.
+- Both levels miss sign-off on the items above, and the open list is kept
+  with the sign-off configuration. The views are those of the best routed
+  databases until the release run.
