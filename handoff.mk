@@ -47,8 +47,13 @@ handoff-views:
 		|| { cat $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt; exit 1; }
 	@cat $(HANDOFF_DIR)/runs.txt $(HANDOFF_DIR)/scan_maps.txt $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt
 
-# the map scripts on planted faults: a missing collar, crossed fail pins, broken and mixed chains
+# the map scripts on planted faults: a missing collar, crossed fail pins, broken and mixed chains;
+# then the BIST map on the handed-off netlists, as built and with one collar taken out
 test-handoff:
 	python3 -m unittest discover -s tests/checks -p 'test_handoff.py' -v
 
-.PHONY: handoff handoff-views test-handoff
+test-handoff-builds:
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+		python3 -m unittest discover -s tests/checks -p 'test_handoff_builds.py' -v
+
+.PHONY: handoff handoff-views test-handoff test-handoff-builds
