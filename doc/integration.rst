@@ -92,9 +92,9 @@ own.
      - 138.8
 
 These figures were read off the routed slice of run slice-route, and the
-top's clock balancing uses them. The
-sign-off run slice-route-2 reports 237.3 ps of latency and 26.2 ps of skew,
-counted with the driving cell on the pin.
+top's clock balancing uses them. The sign-off run slice-route-2 reports
+237.3 ps of latency and 26.2 ps of skew, counted with the driving cell on the
+pin.
 
 The top must bring the clock to each slice pin early by the slice's own
 insertion, so that the slice registers are clocked together with the top's
@@ -339,7 +339,10 @@ BIST runs March C- on all 40 macros in one parallel pass at the core clock.
 Macro m of slice s is macro 5 s + m, with m = 0 for desc, 1 val0, 2 val1,
 3 xbuf0 and 4 xbuf1. Its pass or fail bit is bit 5 s + m of BIST_FAIL0 for
 macros 0 to 31 and bit 5 s + m - 32 of BIST_FAIL1 for macros 32 to 39. The
-BIST map lists each macro with its instance, collar and bit.
+BIST map lists each macro with its instance, collar and bit, and the cycles of
+its first and last access counted from the edge that takes the start on a
+quiet engine. These are 9 and 2,568 for every macro, because all 40 run
+together.
 
 #. Read STATUS (0x008) until bit 16 reads 1, so the clk domain is out of
    reset.
