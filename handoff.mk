@@ -1,6 +1,3 @@
-# hand-off views of both levels, from the routed databases and the sign-off runs that judged them:
-# GDS, the slice's abstract and timing views, netlists, parasitics at each corner, constraints by
-# mode, the scan maps and the BIST map
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SLICE_RUN ?= build/signoff/spmv_slice

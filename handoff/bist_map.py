@@ -12,7 +12,7 @@ from design_files import DesignError, fan_in, open_text, read_lef_directions, re
 # March C- as the BIST controller steps it, one tuple per element: direction and operations
 MARCH_C_MINUS = [("up", "w0"), ("up", "r0 w1"), ("up", "r1 w0"), ("down", "r0 w1"), ("down", "r1 w0"), ("up", "r0")]
 
-# The bench counts from the end of the APB start write to the first status read that returns done, so
+# the bench counts from the end of the APB start write to the first status read that returns done, so
 # its figure carries the done synchronizer and status register (3 pclk), one polling read (2 pclk) and
 # one pclk of polling phase, and loses the acknowledge crossing of the start (about 3 pclk). At 4.5 clk
 # cycles a pclk, it may read up to 27 cycles above the run and 14 below it.

@@ -46,8 +46,8 @@ def read_lef_directions(paths):
     return directions
 
 
+# flat connectivity of one level
 class Design:
-    """Flat connectivity of one level: instances with masters, nets with their pins and ports."""
 
     def __init__(self, directions):
         self.directions = directions
@@ -252,8 +252,8 @@ def bit_range(high, low):
     return list(range(high, low + step, step))
 
 
+# bits of an expression, most significant first
 def expand(expression, widths):
-    """Bits of an expression, most significant first; constants come back as '1'b0' style names."""
     expression = expression.strip()
     if expression.startswith("{"):
         if not expression.endswith("}"):
@@ -324,8 +324,8 @@ def is_sequential(master):
     return bool(SEQUENTIAL.match(master))
 
 
+# sequential pins and ports that reach a net through combinational cells
 def fan_in(design, net, limit=100000):
-    """Sequential pins and ports that reach a net through combinational cells."""
     sources = set()
     seen = set()
     stack = [net]
