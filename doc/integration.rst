@@ -292,7 +292,7 @@ hold.
      -
      - bounded at 1,111 ps to the synchronizers
 
-The port constraints take the mean clock arrival from a helper of the sign-off
+The port constraints take the mean clock arrival from a procedure of the sign-off
 environment (``at_mean_arrival``). Outside it, the same reference is a
 ``-reference_pin`` on the port registers' clock pins. Inputs are driven by a
 BUFx4f_ASAP7_75t_R and outputs load 8 fF.
