@@ -119,6 +119,13 @@ module spmv_tb;
     .pslverr (apb_pslverr)
   );
 
+  bind spmv_slice spmv_tb_departures u_departures (
+    .clk       (clk),
+    .res_valid (res_valid),
+    .res_row   (res_row),
+    .res_data  (res_data)
+  );
+
   spmv_tb_axis_rules u_s_axis_rules (
     .clk     (clk),
     .active  (rst_n),
@@ -145,6 +152,7 @@ module spmv_tb;
     high_ps = period_ps / 2;
     forever begin
       #((period_ps - high_ps) / 1000.0);
+      clk_edges++;
       clk = 1'b1;
       #(high_ps / 1000.0);
       clk = 1'b0;
@@ -504,6 +512,67 @@ module spmv_tb;
     check_idle(name, error_expected[2:0]);
     $display("case %s: %0d results checked, %0d SRAM writes checked three edges after their handshake", name,
              u_results.total_received, u_loads.writes_checked);
+  endtask
+
+  // one row at a time from each slice, with m_axis always ready, so that every row crosses the
+  // collector alone. The block holds one element, 1.0 times an x of 2.0 in row 0, and each slice
+  // returns 2.0 for row 0 and +0.0 for the absent rows.
+  task automatic lone_rows();
+    localparam int ADDRESS = 250;
+    localparam int COLUMN = 33;
+    logic [63:0] word;
+    logic [255:0] line;
+    logic [127:0] sums;
+    int waited;
+    word = '0;
+    word[15:0] = 16'h0001;
+    word[23:16] = 8'(COLUMN);
+    word[35:24] = 12'(16 * ADDRESS);
+    word[36] = 1'b1;
+    line = '0;
+    line[15:0] = 16'h3F80;
+    sums = 128'h0000_0000_0000_0000_0000_0000_4000_0000;
+
+    u_loads.clear_counts();
+    u_results.clear_lone_counts();
+    u_source.beats = 0;
+    u_source.put(0, header(WRITE_DESC, 8'hFF, 1'b0, ADDRESS, 1), 1'b0);
+    u_source.put(1, {192'd0, word}, 1'b1);
+    u_source.put(2, header(WRITE_VALUE, 8'hFF, 1'b0, ADDRESS, 1), 1'b0);
+    u_source.put(3, line, 1'b1);
+    u_source.put(4, header(WRITE_X, 8'hFF, 1'b1, COLUMN, 1), 1'b0);
+    u_source.put(5, 256'h4000, 1'b1);
+    u_source.play_all();
+
+    for (int s = 0; s < SLICES; s++) begin
+      u_results.expected[s][0] = {8'd0, sums};
+      u_results.expected_count[s] = 1;
+    end
+    u_results.total_expected = SLICES;
+    u_results.restart();
+    u_results.ready_percent = 100;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      u_source.beats = 0;
+      u_source.put(0, header(START_JOB, 8'(1 << s), 1'b1, ADDRESS, 1), 1'b1);
+      u_source.play_all();
+      waited = 0;
+      while (u_results.received[s] < 1) begin
+        step();
+        waited++;
+        if (waited > 1000)
+          fail($sformatf("lone rows: no row from slice %0d", s));
+      end
+      wait_cycles(4);
+    end
+    check_owed("lone rows");
+    check_idle("lone rows", 3'd0);
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (u_results.lone_rows[s] == 0)
+        fail($sformatf("lone rows: no row of slice %0d crossed the collector alone", s));
+      $display("lone rows: slice %0d row reached m_axis %0d clk edges after its result port", s,
+               u_results.lone_edges_max[s]);
+    end
   endtask
 
   function automatic int first_job_packet();
@@ -1420,6 +1489,8 @@ module spmv_tb;
         run_case("load_after_start");
         pulse_rst_n();
         run_case("window_reload");
+        pulse_rst_n();
+        lone_rows();
       end
       "malformed": begin
         u_results.ready_percent = 70;
@@ -1436,6 +1507,10 @@ module spmv_tb;
         join_none
         run_case("random");
         polling = 1'b0;
+        if (u_loads.untested_macros() != "")
+          fail($sformatf("random: no load word checked at its edge in%s", u_loads.untested_macros()));
+        $display("random: load words checked at the fourth edge in all %0d macros of the %0d slices", MACROS,
+                 SLICES);
       end
       "reset_clk": test_reset_clk();
       "reset_pclk": test_reset_pclk();

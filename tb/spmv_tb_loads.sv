@@ -70,6 +70,7 @@ module spmv_tb_loads (
   int pending_due [PENDING_MAX];
   int pending_total = 0;
   int writes_checked = 0;
+  int writes_on_time [SLICES][MACROS];
 
   real hold_ns = 0.2;
 
@@ -94,6 +95,8 @@ module spmv_tb_loads (
     for (int s = 0; s < SLICES; s++) begin
       for (int i = 0; i < 256; i++)
         descriptor[s][i] = '0;
+      for (int m = 0; m < MACROS; m++)
+        writes_on_time[s][m] = 0;
     end
     clear_counts();
   end
@@ -359,6 +362,8 @@ module spmv_tb_loads (
             && pending_address[i] == word_address && pending_optional[i])
           found = i;
       end
+      if (found >= 0 && pending_due[found] == edge_index && !pending_optional[found])
+        writes_on_time[s][macro]++;
       if (found >= 0) begin
         pending_valid[found] = 1'b0;
         pending_total--;
@@ -368,7 +373,7 @@ module spmv_tb_loads (
         for (int i = 0; i < PENDING_MAX; i++) begin
           if (pending_valid[i] && pending_slice[i] == s && pending_macro[i] == macro
               && pending_address[i] == word_address)
-            fail($sformatf("slice %0d %s word %0d written at edge %0d after acceptance, expected edge %0d",
+            fail($sformatf("slice %0d %s word %0d written %0d clk edges after its handshake, expected %0d (the fourth edge counting the handshake as the first)",
                            s, macro_name(macro), word_address, edge_index - pending_due[i] + LATENCY,
                            LATENCY));
         end
@@ -401,6 +406,19 @@ module spmv_tb_loads (
                          pending_due[i] - LATENCY);
     end
     return "";
+  endfunction
+
+  // every slice and every macro must have taken a word at its edge
+  function automatic string untested_macros();
+    string text;
+    text = "";
+    for (int s = 0; s < SLICES; s++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (writes_on_time[s][m] == 0)
+          text = {text, $sformatf(" slice %0d %s", s, macro_name(m))};
+      end
+    end
+    return text;
   endfunction
 
   function automatic bit in_write_x_data();
