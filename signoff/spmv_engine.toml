@@ -100,3 +100,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# planted faults, each one register more on a path whose latency the bench holds
+[[fault]]
+patch = "tests/faults/late_result.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/late_load.patch"
+fails = "bench:run/test=random,seed=1"
