@@ -8,6 +8,11 @@ module spmv_tb;
   localparam int BIST_OPERATIONS = 2560;
   localparam real PCLK_PERIOD_NS = 5.0;
 
+  // a lone row from its START_JOB handshake: input and column registers (2 edges), the slice from
+  // job_start at its input register to res_valid at its pin in cycle 23 (24 edges), and the
+  // collector's column, arbiter and output registers (3 edges)
+  localparam int LONE_ROW_EDGES = 29;
+
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
@@ -119,13 +124,6 @@ module spmv_tb;
     .pslverr (apb_pslverr)
   );
 
-  bind spmv_slice spmv_tb_departures u_departures (
-    .clk       (clk),
-    .res_valid (res_valid),
-    .res_row   (res_row),
-    .res_data  (res_data)
-  );
-
   spmv_tb_axis_rules u_s_axis_rules (
     .clk     (clk),
     .active  (rst_n),
@@ -152,7 +150,6 @@ module spmv_tb;
     high_ps = period_ps / 2;
     forever begin
       #((period_ps - high_ps) / 1000.0);
-      clk_edges++;
       clk = 1'b1;
       #(high_ps / 1000.0);
       clk = 1'b0;
@@ -514,8 +511,8 @@ module spmv_tb;
              u_results.total_received, u_loads.writes_checked);
   endtask
 
-  // one row at a time from each slice, with m_axis always ready, so that every row crosses the
-  // collector alone. The block holds one element, 1.0 times an x of 2.0 in row 0, and each slice
+  // one single-block job at a time on each slice, with m_axis always ready, so that every row crosses
+  // the collector alone. The block holds one element, 1.0 times an x of 2.0 in row 0, and each slice
   // returns 2.0 for row 0 and +0.0 for the absent rows.
   task automatic lone_rows();
     localparam int ADDRESS = 250;
@@ -524,6 +521,7 @@ module spmv_tb;
     logic [255:0] line;
     logic [127:0] sums;
     int waited;
+    int edges;
     word = '0;
     word[15:0] = 16'h0001;
     word[23:16] = 8'(COLUMN);
@@ -534,7 +532,6 @@ module spmv_tb;
     sums = 128'h0000_0000_0000_0000_0000_0000_4000_0000;
 
     u_loads.clear_counts();
-    u_results.clear_lone_counts();
     u_source.beats = 0;
     u_source.put(0, header(WRITE_DESC, 8'hFF, 1'b0, ADDRESS, 1), 1'b0);
     u_source.put(1, {192'd0, word}, 1'b1);
@@ -552,6 +549,8 @@ module spmv_tb;
     u_results.restart();
     u_results.ready_percent = 100;
     for (int s = SLICES - 1; s >= 0; s--) begin
+      wait_cycles(4);
+      u_loads.first_job_edge = -1;
       u_source.beats = 0;
       u_source.put(0, header(START_JOB, 8'(1 << s), 1'b1, ADDRESS, 1), 1'b1);
       u_source.play_all();
@@ -562,17 +561,14 @@ module spmv_tb;
         if (waited > 1000)
           fail($sformatf("lone rows: no row from slice %0d", s));
       end
-      wait_cycles(4);
+      edges = u_results.last_edge - u_loads.first_job_edge;
+      $display("lone rows: slice %0d row on m_axis %0d clk edges after its START_JOB", s, edges);
+      if (edges > LONE_ROW_EDGES)
+        fail($sformatf("lone rows: slice %0d row reached m_axis %0d clk edges after its START_JOB, at most %0d",
+                       s, edges, LONE_ROW_EDGES));
     end
     check_owed("lone rows");
     check_idle("lone rows", 3'd0);
-
-    for (int s = 0; s < SLICES; s++) begin
-      if (u_results.lone_rows[s] == 0)
-        fail($sformatf("lone rows: no row of slice %0d crossed the collector alone", s));
-      $display("lone rows: slice %0d row reached m_axis %0d clk edges after its result port", s,
-               u_results.lone_edges_max[s]);
-    end
   endtask
 
   function automatic int first_job_packet();

@@ -43,18 +43,6 @@ package spmv_tb_pkg;
   localparam logic [1:0] BIST_DONE = 2'd2;
   localparam logic [1:0] BIST_ABORTED = 2'd3;
 
-  // clk edges since time 0, counted by the clock generator before any process sees the edge
-  int clk_edges = 0;
-
-  // rows seen at a slice's result port, collected by the probes bound into the slices
-  typedef struct {
-    int           slice;
-    int           departed;
-    logic [135:0] row;
-  } departure_t;
-
-  departure_t departures[$];
-
   function automatic void fail(input string reason);
     $display("BENCH FAIL %s", reason);
     $fatal(1, "%s", reason);

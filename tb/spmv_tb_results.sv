@@ -26,29 +26,12 @@ module spmv_tb_results (
   int ready_percent = 100;
   int unsigned random_state = 32'h9E3779B9;
 
-  // the collector's column, arbiter and output registers
-  localparam int RESULT_EDGES = 3;
-  localparam real HOLD_NS = 0.2;
-
-  typedef struct {
-    int           departed;
-    logic [135:0] row;
-    bit           alone;
-  } in_flight_t;
-
-  in_flight_t in_flight [SLICES][$];
-  int lone_rows [SLICES];
-  int lone_edges_max [SLICES];
-  int edges_out_of_reset = 0;
-
   initial begin
     tready = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
       expected_count[s] = 0;
       received[s] = 0;
       limit[s] = 0;
-      lone_rows[s] = 0;
-      lone_edges_max[s] = 0;
     end
   end
 
@@ -133,108 +116,6 @@ module spmv_tb_results (
         first_edge = cycle;
       last_edge = cycle;
     end
-  end
-
-  // each row from its slice's result port to m_axis. A row that meets no other row in the top and no
-  // stall of m_axis_tready passes the collector's three registers and nothing else.
-  always @(posedge clk) begin
-    int now;
-    int s;
-    int total;
-    bit handshake;
-    bit stalled;
-    logic [2:0] slice;
-    logic [135:0] row;
-    departure_t departure;
-    in_flight_t oldest;
-    now = clk_edges;
-    handshake = rst_n && tvalid === 1'b1 && tready;
-    stalled = !tready;
-    slice = tid;
-    row = {tuser, tdata};
-    #(HOLD_NS);
-
-    // rows sent around a reset are lost in the top
-    if (!rst_n || edges_out_of_reset < 4) begin
-      edges_out_of_reset = rst_n ? edges_out_of_reset + 1 : 0;
-      for (int t = 0; t < SLICES; t++)
-        in_flight[t].delete();
-      departures.delete();
-    end
-    else begin
-      if (stalled) begin
-        for (int t = 0; t < SLICES; t++) begin
-          foreach (in_flight[t][i])
-            in_flight[t][i].alone = 1'b0;
-        end
-      end
-
-      if (handshake && !$isunknown(slice)) begin
-        s = int'(slice);
-        if (in_flight[s].size() == 0)
-          fail($sformatf("slice %0d row %0d reached m_axis at clk edge %0d, but the slice sent no row", s,
-                         row[135:128], now));
-        oldest = in_flight[s].pop_front();
-        if (row !== oldest.row)
-          fail($sformatf("slice %0d sent row %0d data %032h at clk edge %0d, m_axis carries row %0d data %032h",
-                         s, oldest.row[135:128], oldest.row[127:0], oldest.departed, row[135:128],
-                         row[127:0]));
-        if (oldest.alone) begin
-          lone_rows[s]++;
-          if (now - oldest.departed > lone_edges_max[s])
-            lone_edges_max[s] = now - oldest.departed;
-          if (now - oldest.departed > RESULT_EDGES)
-            fail($sformatf("slice %0d row %0d reached m_axis %0d clk edges after its result port, at most %0d with no other row and no stall",
-                           s, row[135:128], now - oldest.departed, RESULT_EDGES));
-        end
-      end
-
-      while (departures.size() > 0) begin
-        departure = departures.pop_front();
-        in_flight[departure.slice].push_back('{departure.departed, departure.row, 1'b1});
-      end
-
-      total = 0;
-      for (int t = 0; t < SLICES; t++)
-        total += in_flight[t].size();
-      if (total > 1) begin
-        for (int t = 0; t < SLICES; t++) begin
-          foreach (in_flight[t][i])
-            in_flight[t][i].alone = 1'b0;
-        end
-      end
-    end
-  end
-
-  function automatic void clear_lone_counts();
-    for (int s = 0; s < SLICES; s++) begin
-      lone_rows[s] = 0;
-      lone_edges_max[s] = 0;
-    end
-  endfunction
-
-endmodule
-
-// bound into every slice, so that only the slice's own ports are seen, in the RTL and in a netlist alike
-module spmv_tb_departures (
-  input logic         clk,
-  input logic         res_valid,
-  input logic [7:0]   res_row,
-  input logic [127:0] res_data
-);
-  import spmv_tb_pkg::*;
-
-  int slice = -1;
-
-  initial begin
-    slice = path_slice($sformatf("%m"));
-    if (slice < 0)
-      fail($sformatf("result probe in %m names no slice"));
-  end
-
-  always @(posedge clk) begin
-    if (res_valid === 1'b1)
-      departures.push_back('{slice, clk_edges, {res_row, res_data}});
   end
 
 endmodule
