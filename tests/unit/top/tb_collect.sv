@@ -150,10 +150,13 @@ module tb_collect;
     #0.2 rst_n = 1'b1;
     settle(2);
 
-    // one row alone: three edges from the slice register to the output register
-    backlog[5] = 1;
-    drain();
-    check(latency.size() == 1 && latency[0] == 3, $sformatf("single row latency %0d", latency[0]));
+    // one row alone from each slice: three edges from the slice register to the output register
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      latency.delete();
+      backlog[s] = 1;
+      drain();
+      check(latency.size() == 1 && latency[0] == 3, $sformatf("slice %0d single row latency %0d", s, latency[0]));
+    end
 
     // every slice busy: one row per cycle, in strict rotation
     for (int s = 0; s < SLICES; s++) backlog[s] = 100;
