@@ -14,7 +14,8 @@ read_spef $::env(FLOW_RESULTS)/final.spef
 set views $::env(FLOW_RESULTS)/views
 write_timing_model -library_name spmv_slice_$corner $views/spmv_slice_$corner.lib
 
-# abstract
+# abstract as the router writes it, whose supply pins make abstract.py keep to M5
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/spmv_slice.lef
+  file mkdir $::env(FLOW_RESULTS)/abstract
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_RESULTS)/abstract/spmv_slice_router.lef
 }
