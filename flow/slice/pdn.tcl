@@ -26,6 +26,37 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# supply vias clear of the macro pin ends
+# where a strap crosses only the end of a macro's supply bar beside its pin edge, pdngen puts one via in
+# the overlap whose M4 pad ends 38 nm from the signal pins on that track, and the deck, which sees those
+# pins without the bar, wants 40 nm end to end; no supply via may come that close to a pin edge
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr {round($pin_edge_keepout * $dbu)}]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set edge [expr {[$pin_box xMin] == [$box xMin] ? [$box xMin] : [$box xMax]}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox yMax] < [$box yMin] || [$sbox yMin] > [$box yMax]} {
+          continue
+        }
+        if {[$sbox xMax] > $edge - $keepout && [$sbox xMin] < $edge + $keepout} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "removed $removed supply vias at macro pin edges"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -34,6 +34,8 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
+# a macro's signal pin is 24 nm long and M4 ends need 40 nm, so supply vias keep 64 nm from a pin edge
+set pin_edge_keepout 0.064
 
 # placement
 set place_density 0.62
