@@ -77,14 +77,19 @@ $(eval $(call stage_inputs,$(SLICE_DIR)/9_route,$(SLICE_DIR)/8_cts.odb flow/slic
 
 $(SLICE_DIR)/8_cts.odb: $(SLICE_DIR)/8_cts.sum
 	$(call run_layout,flow/slice/cts.tcl,$(SLICE_LOGS)/8_cts.log)
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef &: $(SLICE_DIR)/9_route.sum
+$(SLICE_DIR)/9_route.odb: $(SLICE_DIR)/9_route.sum
 	$(call run_layout,flow/slice/route.tcl,$(SLICE_LOGS)/9_route.log)
+
+# repair on extracted parasitics and incremental routing, then fill
+$(eval $(call stage_inputs,$(SLICE_DIR)/10_eco,$(SLICE_DIR)/9_route.odb flow/slice/eco.tcl flow/slice/corners.tcl $(COMMON_TCL) $(SLICE_SDC)))
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef &: $(SLICE_DIR)/10_eco.sum
+	$(call run_layout,flow/slice/eco.tcl,$(SLICE_LOGS)/10_eco.log)
 
 CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/merge_gds.py
 	$(PYTHON_EXE) flow/common/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top spmv_slice \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(CLOCK_GDS) --black-box 'fakeram_.*' --output $@.new \
-		> $(SLICE_LOGS)/10_gds.log 2>&1 || { tail -30 $(SLICE_LOGS)/10_gds.log; exit 1; }
+		> $(SLICE_LOGS)/11_gds.log 2>&1 || { tail -30 $(SLICE_LOGS)/11_gds.log; exit 1; }
 	mv $@.new $@
 
 # checks that fail the flow, on the globally placed and stitched slice in every mode

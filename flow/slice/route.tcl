@@ -65,56 +65,5 @@ if {$violations > 0} {
   error "the router left $violations violations"
 }
 
-# fill
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-
-# the database and DEF are written before extraction, which would drop the router's patches
-write_db $::env(FLOW_RESULTS)/final.odb
-write_def $::env(FLOW_RESULTS)/final.def
-write_verilog $::env(FLOW_RESULTS)/final.v
-
-# extracted timing in functional mode
-read_sdc constraints/spmv_slice.func.sdc
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_RESULTS)/final.spef
-read_spef $::env(FLOW_RESULTS)/final.spef
-
-# reports
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isFiller]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
-}
-set report $::env(FLOW_REPORTS)/route_timing.rpt
-set summary [open $report w]
-puts $summary [format "cell area %.1f um2" $cell_area]
-puts $summary [format "row area %.1f um2" $row_area]
-puts $summary [format "utilization %.1f %%" [expr {100.0 * $cell_area / $row_area}]]
-puts $summary "router violations $violations"
-close $summary
-report_worst_slack -max >> $report
-report_tns -max >> $report
-report_worst_slack -min >> $report
-report_tns -min >> $report
-report_clock_latency -scenes SS >> $report
-report_clock_latency -scenes FF >> $report
-report_clock_skew -scenes SS >> $report
-report_clock_skew -hold -scenes FF >> $report
-report_checks -path_delay max -scenes SS -group_path_count 10 -format end >> $report
-report_checks -path_delay min -scenes FF -group_path_count 10 -format end >> $report
-report_checks -path_delay max -scenes SS -format full_clock_expanded -fields {cap slew fanout} \
-  > $::env(FLOW_REPORTS)/route_paths.rpt
-report_checks -path_delay min -scenes FF -format full_clock_expanded -fields {cap slew fanout} \
-  >> $::env(FLOW_REPORTS)/route_paths.rpt
+# routed checkpoint for the ECO stage
+write_db $::env(FLOW_RESULTS)/9_route.odb
