@@ -67,13 +67,7 @@ foreach net [$block getNets] {
 # repair
 # routed cells stay where they are; setup repair keeps the port buffers, which the inputs need
 global_route -start_incremental
-set placement_status [dict create]
-foreach inst [$block getInsts] {
-  dict set placement_status [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+
 # each repair runs only where something is left, because hold repair pads ends that already meet its
 # margin and would grow a clean layout on every pass
 if {[electrical_violations] > 0} {
@@ -86,25 +80,23 @@ if {[slack min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
-# new and resized cells are legalized around the locked ones
+# new and resized cells are legalized around the unchanged ones, which stay locked meanwhile
 set changed_cells 0
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
     incr changed_cells
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    incr changed_cells
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 if {$changed_cells > 0} {
   detailed_placement
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placement_status $name]} {
-    $inst setPlacementStatus [dict get $placement_status $name]
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # touched nets lose their wires
@@ -116,6 +108,10 @@ foreach net [$block getNets] {
   set name [$net getName]
   set pins [net_pins $net]
   set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  # repair strips the wires of every net it tries, also where it takes the change back
+  if {[$net getWire] eq "NULL" && [llength $pins] > 1} {
+    set moved 1
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set cell [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
