@@ -91,7 +91,9 @@ unset_case_analysis [get_pins -hierarchical *bist_en_q*/QN]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 detailed_placement
 check_placement -verbose

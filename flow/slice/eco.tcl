@@ -77,7 +77,9 @@ if {[slack max] < 0.0} {
   repair_timing -setup -skip_cell_moves -skip_buffer_removal
 }
 if {[slack min] < $hold_margin} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_delay_cells]
 }
 
 # new and resized cells are legalized around the unchanged ones, which stay locked meanwhile

@@ -21,7 +21,9 @@ global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbos
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # port buffers
 # setup repair can take out a port's buffer and leave some of its loads on the port net, so every input

@@ -61,6 +61,10 @@ set clock_leaf_diameter 50
 set clock_buffer_distance 150
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 10
+# hold repair alone may use the delay cells, which the bar on thin cells keeps from synthesis and the other
+# repairs; with buffer chains alone the tree and routing stages put in about 2,300 hold buffers
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
+  */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # routing
 set port_buffer BUFx3_ASAP7_75t_L
