@@ -85,3 +85,14 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 router, 0 beyond stock
      - 4,742 (53.8%)
      - slice_route
+   * - slice-route-3
+     - 76ace89
+     - spmv_slice, ROWS = 2
+     - GDS, ECO and whole sign-off: PASS
+     - +28.8
+     - 0
+     - +14.8
+     - 64 edges, within raw capacity
+     - 0 router, 0 beyond stock
+     - 4,755 (53.9%)
+     - slice_closure
