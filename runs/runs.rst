@@ -86,7 +86,7 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 4,742 (53.8%)
      - slice_route
    * - slice-route-3
-     - 76ace89
+     - 5e94bb1
      - spmv_slice, ROWS = 2
      - GDS, ECO and whole sign-off: PASS
      - +28.8

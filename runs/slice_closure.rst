@@ -204,7 +204,9 @@ The whole run took 60 minutes on four cores and passed::
             wire_length_um=2.4446e+05 power_mw=37.902 period_ns=1.111 setup_slack_ns=0.028828
             hold_slack_ns=0.01475 timed_endpoints=33365 exceptions=8 excepted_endpoints=0
 
-It wrote its figures to ``runs/signoff.csv`` (``--record``).
+It wrote its figures to ``runs/signoff.csv`` (``--record``). The run was made before the branch
+was rebased onto later work that changed the testbench and the hand-off scripts, but not the
+slice's flow or RTL.
 
 .. list-table::
    :header-rows: 1
