@@ -130,10 +130,13 @@ check-four-state:
 		$(call show_result,$(CHECKS_DIR)/four_state.txt)
 
 # static IR drop of both levels from their sign-off runs, within each level's share
+IR_SLICE_REPORT ?= build/signoff/spmv_slice/report.json
+IR_TOP_REPORT ?= build/signoff/spmv_engine/report.json
+
 check-ir-split:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 checks/ir_split.py --level spmv_slice build/signoff/spmv_slice/report.json 1.0 \
-		--level spmv_engine build/signoff/spmv_engine/report.json 2.0 --total 3.0 \
+	@python3 checks/ir_split.py --level spmv_slice $(IR_SLICE_REPORT) 1.0 \
+		--level spmv_engine $(IR_TOP_REPORT) 2.0 --total 3.0 \
 		> $(CHECKS_DIR)/ir_split.txt; $(call show_result,$(CHECKS_DIR)/ir_split.txt)
 
 OWN_CHECKS := check-flat-timing check-sram-paths check-vt-share check-routed-layout check-bist-cycles \

@@ -87,9 +87,12 @@ $(TOP_DIR)/6_checks.pass: $(TOP_DIR)/6_checks.sum
 	done
 	touch $@
 
-# static drop at the typical corner against the feed points of the power grid
-$(TOP_REPORTS)/ir_drop.rpt: $(TOP_DIR)/7_detail_place.def $(SLICE_LEF) flow/top/ir_drop.tcl flow/top/settings.tcl
-	$(call run_layout,flow/top/ir_drop.tcl,$(TOP_LOGS)/ir_drop.log,$(TOP_ENV) FLOW_CORNER=TT SLICE_LEF=$(SLICE_LEF))
+# static drop at the typical corner against the feed points of the power grid, each slice drawing the
+# power of its own sign-off run
+SLICE_REPORT ?= build/signoff/spmv_slice/report.json
+$(TOP_REPORTS)/ir_drop.rpt: $(TOP_DIR)/final.def $(SLICE_LEF) $(SLICE_REPORT) flow/top/ir_drop.tcl flow/top/settings.tcl
+	power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SLICE_REPORT)) && \
+	$(call run_layout,flow/top/ir_drop.tcl,$(TOP_LOGS)/ir_drop.log,$(TOP_ENV) FLOW_CORNER=TT FLOW_DEF=$< SLICE_POWER_MW=$$power)
 
 # pictures, drawn from the DEF
 $(TOP_REPORTS)/spmv_engine_placed.png: $(TOP_DIR)/7_detail_place.odb flow/top/picture.tcl
@@ -101,12 +104,13 @@ $(TOP_REPORTS)/spmv_engine_routed.png: $(TOP_DIR)/final.def flow/top/routed_pict
 
 synth-top: $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/3_pdn.odb
-place-top: $(TOP_DIR)/7_detail_place.odb $(TOP_REPORTS)/spmv_engine_placed.png $(TOP_REPORTS)/ir_drop.rpt
+place-top: $(TOP_DIR)/7_detail_place.odb $(TOP_REPORTS)/spmv_engine_placed.png
 cts-top: $(TOP_DIR)/8_cts.odb
 route-top: $(TOP_DIR)/final.gds $(TOP_REPORTS)/spmv_engine_routed.png
 check-top: $(TOP_DIR)/6_checks.pass
+ir-top: $(TOP_REPORTS)/ir_drop.rpt
 
 clean-top:
 	rm -rf $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/*.spef $(TOP_DIR)/*.gds $(TOP_LOGS) $(TOP_REPORTS)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top check-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top check-top ir-top clean-top

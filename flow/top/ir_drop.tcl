@@ -1,74 +1,44 @@
 source flow/common/libraries.tcl
+read_liberty $::env(CLOCK_LIBS_$corner)
+source flow/common/lefs.tcl
+read_lef $::env(CLOCK_LEF)
 source flow/top/settings.tcl
-
-# slice supply pins
-# the slice view also lists its M1 and M2 rails as supply pins, which no top metal reaches, and the
-# analysis then joins each slice to the grid at one point of a rail and draws its whole current there
-# (PSM-9101); a run-time copy of the view that keeps only its M5 straps as supply pins lets the current
-# enter through every via stack
-# the copy stays out of the DEF's folder, whose LEF files the GDS merge reads as well
-set view [open $::env(SLICE_LEF)]
-file mkdir $::env(FLOW_RESULTS)/ir
-set copy_path $::env(FLOW_RESULTS)/ir/spmv_slice_supply.lef
-set copy [open $copy_path w]
-set supply ""
-set skip 0
-foreach line [split [read $view] "\n"] {
-  if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line -> name]} {
-    set supply $name
-  } elseif {$supply ne "" && [regexp {^\s*END (\S+)\s*$} $line -> name] && $name eq $supply} {
-    set supply ""
-  }
-  if {$supply ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-    set skip [expr {$layer ne $slice_pin_layer}]
-  } elseif {$supply eq "" || [regexp {^\s*END} $line]} {
-    set skip 0
-  }
-  if {!$skip} {
-    puts $copy $line
-  }
-}
-close $view
-close $copy
-
-read_lef $::env(TECH_LEF)
-foreach file [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  if {$file ne $::env(SLICE_LEF)} {
-    read_lef $file
-  }
-}
-read_lef $copy_path
-read_def $::env(FLOW_RESULTS)/7_detail_place.def
+read_def $::env(FLOW_DEF)
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# M8 and M9 carry no resistance in the kit, which stops the drop analysis, so they take M7's sheet
-# resistance at their own minimum width
+# M8 and M9 carry no resistance in the kit, which stops the drop analysis, so they take the values that
+# sign-off gives them
 set_layer_rc -layer M8 -resistance 1.0E-02 -capacitance 1.47E-01
 set_layer_rc -layer M9 -resistance 1.0E-02 -capacitance 1.47E-01
 estimate_parasitics -placement
 
 # slice power
-# the slice views carry no power, so each slice draws what the drop limit states for its five
-# macros, three at 3 mW and two at 5 mW
+# each slice draws the power that the slice's own sign-off run reports, as sign-off at the top takes it
+set slice_power [expr {$::env(SLICE_POWER_MW) / 1000.0}]
 foreach inst [get_cells -filter "ref_name == spmv_slice" *] {
   set_pdnsim_inst_power -inst [get_name $inst] -power $slice_power
 }
 
 set report [open $::env(FLOW_REPORTS)/ir_drop.rpt w]
+puts $report [format "slice power %.2f mW each" [expr {1000 * $slice_power}]]
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $::env(FLOW_RESULTS)/feeds_$net.csv \
     -voltage_file $::env(FLOW_REPORTS)/ir_$net.csv
   set worst 0.0
+  set where ""
   set source [open $::env(FLOW_REPORTS)/ir_$net.csv]
   gets $source
   while {[gets $source line] >= 0} {
-    set volts [lindex [split $line ,] end]
+    set fields [split $line ,]
+    set volts [lindex $fields end]
     set drop [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
-    set worst [expr {max($worst, $drop)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set where [lrange $fields 0 end-1]
+    }
   }
   close $source
-  puts $report [format "%s worst static drop %.2f mV, %.2f %% of %.2f V" $net [expr {1000 * $worst}] \
-    [expr {100 * $worst / $supply_volts}] $supply_volts]
+  puts $report [format "%s worst static drop %.2f mV, %.2f %% of %.2f V, at %s" $net [expr {1000 * $worst}] \
+    [expr {100 * $worst / $supply_volts}] $supply_volts [join $where ,]]
 }
 close $report
