@@ -711,27 +711,64 @@ ports on the west edge, and clk enters at the southwest corner, where the
 tile's clock spine ends. Channels between slices carry only repeaters and the
 clock tree and are at most 12 um wide.
 
-The top outline follows from the slice outline. Channels are whole sites
-and rows.
+The top outline follows from the slice outline and the strip. Channels are
+whole sites and rows.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Top, proposed for RTL freeze
+   * - Top outline
      - um
    * - width: 4 slices x 123.93 + 3 channels x 11.72
      - 530.87
    * - height: 2 slices x 115.02 + 1 channel x 11.88 (44 rows)
      - 241.92
-   * - north strip, 96 rows
-     - 25.92
+   * - north strip, 88 rows
+     - 23.76
    * - total height
-     - 267.84
+     - 265.68
 
-The die is 142,189 um\ :sup:`2`. The strip holds the top's 14,957 synthesized
-cells, 3,650 um\ :sup:`2` of cells and taps after routing (27.1% of its rows),
-which leaves room for repeaters and the crossing buses.
+The die is 141,043 um\ :sup:`2`.
+
+The strip's height is set by the wires that run along it. The load bus leaves
+the dispatcher as one broadcast of about 300 wires (load data, address and
+kind, job fields and the BIST operation) to the column registers of all four
+columns, and the result buses of the slices (138 wires each) run to the
+collector at the east end. On the placed top about 460 nets cross the busiest
+vertical cut through the strip, at the west end of the collector, where the
+results of columns 0 and 1 meet the load bus to columns 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Strip routing demand and room
+     - Value
+   * - horizontal wires across the busiest cut, placed
+     - about 460
+   * - horizontal tracks per um of height, M2, M4 and M6 (39, 48 and 64 nm pitch)
+     - 25.6, 20.8 and 15.6
+   * - tracks per um on M4 and M6 after the router's 25% adjustment
+     - 27.3
+   * - height for 460 wires on M4 and M6 alone
+     - 16.9 um (63 rows)
+   * - 4,420 um\ :sup:`2` of cells and taps after routing, at the 54% of the slice
+     - 8,190 um\ :sup:`2`, 15.4 um (57 rows)
+   * - west scan ports beside the strip, 142 at 0.108 um
+     - 15.3 um
+
+M2 is left to the cells' own pins, and M6 loses tracks to the via stacks of
+the power grid, so the buses are counted on M4 and M6. The north pins set no
+height. The 259 input stream pins stand 0.85 um apart over the dispatcher
+and the 142 result stream pins 1.9 um apart over the collector, each with its
+register in the row below. The routing bound of 63 rows assumes the buses
+spread evenly over the strip, which they do not near the collector, so the
+height is taken from global routes of the placed top at several heights (run
+record "Top closure"). The overflow stays within 13% of that of a 96-row
+strip down to 88 rows, and then rises fast, by 56% at 80 rows and by a factor
+of three at 68. The strip therefore has 88 rows. After routing its cells take
+35.8% of its rows, and 47% of the collector's box, the densest.
 
 The top routes on M1 to M7 and uses M6 and M7 over the slices, where the
 lower row's load and result buses cross the upper row. M8 and M9 carry power.

@@ -94,6 +94,10 @@ $(TOP_REPORTS)/ir_drop.rpt: $(TOP_DIR)/final.def $(SLICE_LEF) $(SLICE_REPORT) fl
 	power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SLICE_REPORT)) && \
 	$(call run_layout,flow/top/ir_drop.tcl,$(TOP_LOGS)/ir_drop.log,$(TOP_ENV) FLOW_CORNER=TT FLOW_DEF=$< SLICE_POWER_MW=$$power)
 
+# global routing demand of the placed top, by layer
+$(TOP_REPORTS)/place_congestion.rpt: $(TOP_DIR)/7_detail_place.odb flow/top/place_congestion.tcl $(TOP_TCL)
+	$(call run_layout,flow/top/place_congestion.tcl,$(TOP_LOGS)/place_congestion.log,$(TOP_ENV))
+
 # pictures, drawn from the DEF
 $(TOP_REPORTS)/spmv_engine_placed.png: $(TOP_DIR)/7_detail_place.odb flow/top/picture.tcl
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl \
@@ -105,6 +109,7 @@ $(TOP_REPORTS)/spmv_engine_routed.png: $(TOP_DIR)/final.def flow/top/routed_pict
 synth-top: $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/7_detail_place.odb $(TOP_REPORTS)/spmv_engine_placed.png
+congestion-top: $(TOP_REPORTS)/place_congestion.rpt
 cts-top: $(TOP_DIR)/8_cts.odb
 route-top: $(TOP_DIR)/final.gds $(TOP_REPORTS)/spmv_engine_routed.png
 check-top: $(TOP_DIR)/6_checks.pass
@@ -113,4 +118,4 @@ ir-top: $(TOP_REPORTS)/ir_drop.rpt
 clean-top:
 	rm -rf $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/*.spef $(TOP_DIR)/*.gds $(TOP_LOGS) $(TOP_REPORTS)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top check-top ir-top clean-top
+.PHONY: synth-top floorplan-top place-top congestion-top cts-top route-top check-top ir-top clean-top

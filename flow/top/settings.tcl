@@ -10,7 +10,7 @@ set slice_rows 2
 set column_channel_limit 12.0
 set slice_pin_layer M5
 set row_channel_rows 44
-set strip_rows 96
+set strip_rows 88
 
 # strip of top logic
 # the register file, BIST, counters and resets stand at the west end over the full strip height, and
