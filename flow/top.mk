@@ -64,19 +64,27 @@ TOP_CORNER_ENV := $(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS)" SLICE_LIB_SS=$(SLICE_LIB
 TOP_LATE_TCL := flow/top/corners.tcl flow/top/clock_reports.tcl $(TOP_TCL) $(TOP_SDC_ALL) $(SLICE_LIB) $(SLICE_LIB_FF)
 
 $(eval $(call stage_inputs,$(TOP_DIR)/8_cts,$(TOP_DIR)/7_detail_place.odb flow/top/cts.tcl flow/top/repair_modes.tcl $(TOP_LATE_TCL)))
-$(eval $(call stage_inputs,$(TOP_DIR)/9_route,$(TOP_DIR)/8_cts.odb flow/top/route.tcl flow/top/repair_modes.tcl flow/top/strip_utilization.tcl $(TOP_LATE_TCL)))
+$(eval $(call stage_inputs,$(TOP_DIR)/9_route,$(TOP_DIR)/8_cts.odb flow/top/route.tcl flow/top/repair_modes.tcl $(TOP_LATE_TCL)))
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/8_cts.sum
 	$(call run_layout,flow/top/cts.tcl,$(TOP_LOGS)/8_cts.log,$(TOP_CORNER_ENV))
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/9_route.sum
+$(TOP_DIR)/9_route.odb: $(TOP_DIR)/9_route.sum
 	$(call run_layout,flow/top/route.tcl,$(TOP_LOGS)/9_route.log,$(TOP_CORNER_ENV))
+
+# ECO on the routed database: repair on extracted parasitics in every mode, incremental route, fill and
+# the files that the GDS and sign-off read
+$(eval $(call stage_inputs,$(TOP_DIR)/10_eco,$(TOP_DIR)/9_route.odb flow/top/extract.tcl flow/top/eco.tcl flow/top/repair_modes.tcl flow/top/strip_utilization.tcl $(TOP_LATE_TCL)))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/10_eco.sum
+	$(call run_layout,flow/top/extract.tcl,$(TOP_LOGS)/10_extract.log,$(TOP_ENV))
+	$(call run_layout,flow/top/eco.tcl,$(TOP_LOGS)/10_eco.log,$(TOP_CORNER_ENV))
 
 # the slices come in as the slice flow's own GDS, whose cells replace those of the same name
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_GDS) flow/top/merge_gds.py
 	$(PYTHON_EXE) flow/top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top spmv_engine \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) $(abspath $(SLICE_LEF)) --gds $(CELL_GDS) $(CLOCK_GDS) \
 		--child $(SLICE_GDS) --black-box 'fakeram_.*' --output $@.new \
-		> $(TOP_LOGS)/10_gds.log 2>&1 || { tail -30 $(TOP_LOGS)/10_gds.log; exit 1; }
+		> $(TOP_LOGS)/11_gds.log 2>&1 || { tail -30 $(TOP_LOGS)/11_gds.log; exit 1; }
 	mv $@.new $@
 
 # checks that fail the flow, on the stitched top in every mode
@@ -111,6 +119,7 @@ floorplan-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/7_detail_place.odb $(TOP_REPORTS)/spmv_engine_placed.png
 congestion-top: $(TOP_REPORTS)/place_congestion.rpt
 cts-top: $(TOP_DIR)/8_cts.odb
+eco-top: $(TOP_DIR)/final.odb
 route-top: $(TOP_DIR)/final.gds $(TOP_REPORTS)/spmv_engine_routed.png
 check-top: $(TOP_DIR)/6_checks.pass
 ir-top: $(TOP_REPORTS)/ir_drop.rpt
@@ -118,4 +127,4 @@ ir-top: $(TOP_REPORTS)/ir_drop.rpt
 clean-top:
 	rm -rf $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/*.spef $(TOP_DIR)/*.gds $(TOP_LOGS) $(TOP_REPORTS)
 
-.PHONY: synth-top floorplan-top place-top congestion-top cts-top route-top check-top ir-top clean-top
+.PHONY: synth-top floorplan-top place-top congestion-top cts-top eco-top route-top check-top ir-top clean-top

@@ -76,41 +76,4 @@ if {$violations > 0} {
   error "the router left $violations violations"
 }
 
-# fill
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-
-# the database and DEF are written before extraction, which would drop the router's patches
-write_db $::env(FLOW_RESULTS)/final.odb
-write_def $::env(FLOW_RESULTS)/final.def
-write_verilog $::env(FLOW_RESULTS)/final.v
-
-# extracted timing in functional mode
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_RESULTS)/final.spef
-read_spef -corner SS $::env(FLOW_RESULTS)/final.spef
-read_spef -corner FF $::env(FLOW_RESULTS)/final.spef
-
-# reports
-set report $::env(FLOW_REPORTS)/route_timing.rpt
-set summary [open $report w]
-puts $summary "router violations $violations"
-close $summary
-report_worst_slack -max >> $report
-report_tns -max >> $report
-report_worst_slack -min >> $report
-report_tns -min >> $report
-report_clock_skew -scenes SS >> $report
-report_clock_skew -hold -scenes FF >> $report
-report_checks -path_delay max -scenes SS -group_path_count 10 -format end >> $report
-report_checks -path_delay min -scenes FF -group_path_count 10 -format end >> $report
-report_checks -path_delay max -scenes SS -format full_clock_expanded -fields {cap slew fanout} \
-  > $::env(FLOW_REPORTS)/route_paths.rpt
-report_checks -path_delay min -scenes FF -format full_clock_expanded -fields {cap slew fanout} \
-  >> $::env(FLOW_REPORTS)/route_paths.rpt
-write_clock_levels $::env(FLOW_REPORTS)/route_clock_levels.rpt
-set utilization_report $::env(FLOW_REPORTS)/route_strip_utilization.rpt
-source flow/top/strip_utilization.tcl
+write_db $::env(FLOW_RESULTS)/9_route.odb

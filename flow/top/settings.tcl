@@ -107,6 +107,9 @@ set route_adjustment 0.25
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# ECO on the routed top
+set eco_hold_margin 6
+
 # utilization limits held by the floorplan check
 # the specification sets no utilization for the strip, so these only catch a strip that would not route
 set place_utilization_limit 0.70
