@@ -829,21 +829,36 @@ level, first pass to GDS".
 Power grid
 ==========
 
-The slice grid uses M1 and M2 rails and M5 straps, with its supply pins on M5.
-The north pins take the M5 tracks along the slice's top edge, so no strap can
-reach the upper rail of the top row, and that row is left out of the
-floorplan. The top adds a mesh on M8 and M9 that feeds the slices' M5 pins and
-the strip's grid through via stacks of three rows of cuts, which keeps the M6
-pads under the deck's width limit. M9 repeats every 6.25 um, because the strip
-draws most of the top's own current and lies 17 to 43 um from the nearest
-feed points. The top's feed points are its M9 supply pins, which model the
-tile's upper grid.
+The slice grid uses M1 and M2 rails and M5 straps, 0.12 um wide at a pitch of
+5.4 um for each net. The slice's abstract gives the M5 straps alone as its
+supply pins and its lower layers as obstructions, and the flow, sign-off and
+the hand-off read that one view. The north pins take the M5 tracks along the
+slice's top edge, so no strap can reach the upper rail of the top row, and
+that row is left out of the floorplan.
+
+The top adds a mesh of 1.6 um straps on M8 (horizontal, a pair every 6.4 um)
+and M9 (vertical, a pair every 6.25 um). Where an M8 strap crosses a slice
+strap of its own net, a via stack from M5 to M8 joins them, so each slice is
+fed at 23 straps by 18 M8 straps, 414 stacks a net. The stacks keep to three
+rows of cuts, which keeps the M6 pads under the deck's width limit. The strip
+and the channels repeat the slice's M5 straps and reach M8 the same way. M9 is
+that dense because the strip draws most of the top's own current and lies 17
+to 41 um from the nearest row of feed points.
+
+The tile's upper grid is modelled as feed points on every M9 strap every
+50 um, the pitch of a fine bump array, so no point of an M9 strap is more
+than 25 um from a feed. Each feed point is a supply pin of the top on M9, as
+wide as the strap, and the flow's own analysis and sign-off feed the grid at
+the same places.
 
 The static IR-drop limit of 3% of the supply on each rail is shared out
 between the levels because their drops add. A slice may drop 1.0% and the top
-2.0%. The analysis takes 3 mW for each 256x64 macro and 5 mW for each
-256x128 macro, which is 3 x 3 + 2 x 5 = 19 mW a slice and 152 mW for the
-engine (estimate).
+2.0%. The stated macro power, 3 mW for each 256x64 macro and 5 mW for each
+256x128 macro, gives 3 x 3 + 2 x 5 = 19 mW a slice and 152 mW for the engine.
+Sign-off at the top takes instead the power of the slice's own
+sign-off run for each copy, 37.9 mW, of which the five macros draw 31.8 mW by
+their typical-only Liberty view (estimate). A drop that meets its share at
+that power meets it at the macro figures too.
 
 
 Timing budgets

@@ -19,8 +19,13 @@ foreach inst [get_cells -filter "ref_name == spmv_slice" *] {
   set_pdnsim_inst_power -inst [get_name $inst] -power $slice_power
 }
 
+# the top's own cells are priced at the constraints' default activity, which is above the workload's
 set report [open $::env(FLOW_REPORTS)/ir_drop.rpt w]
 puts $report [format "slice power %.2f mW each" [expr {1000 * $slice_power}]]
+with_output_to_variable power_text {report_power}
+if {[regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
+  puts $report [format "top cells %.2f mW at default activity" [expr {1000 * $total}]]
+}
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $::env(FLOW_RESULTS)/feeds_$net.csv \
     -voltage_file $::env(FLOW_REPORTS)/ir_$net.csv
