@@ -96,3 +96,25 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 router, 0 beyond stock
      - 4,755 (53.9%)
      - slice_closure
+   * - top-strip
+     - a003550
+     - spmv_engine
+     - global route of the placed top, strip of 68 to 96 rows
+     - not timed
+     - not timed
+     - not timed
+     - 1,203 at 88 rows (1,063 at 96, 3,482 at 68)
+     - not routed
+     - 3,321 in the strip (26.9%) at 88 rows
+     - top_closure
+   * - top-route-3
+     - 04619c3
+     - spmv_engine
+     - GDS after the ECO stage, sign-off but drc
+     - +37.5 (sign-off, mbist), +25.0 (flat)
+     - 0
+     - +10.8 (sign-off), +7.3 (flat)
+     - 955 at the routing stage
+     - 0 router, deck not run
+     - 4,420 in the strip (35.8%)
+     - top_closure

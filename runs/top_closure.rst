@@ -1,0 +1,377 @@
+Top closure: drop, strip and ECO
+================================
+
+The top was rebuilt on the slice with its rewritten abstract, whose supply
+pins are its M5 straps alone, and with the slice's own ECO stage. Three items
+were worked on: the static drop at the slices' supply pins, which stays open,
+the height of the strip of top logic, and an ECO stage on the routed top. The
+build was taken through GDS with ``make route-top`` and judged
+by the sign-off command in the groups named below, by the flat timing check
+and by the other top checks of ``checks/checks.mk``.
+
+Static drop
+===========
+
+The second whole run (commit 181ded4) failed the drop at the slices::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.1577 % (at most 2), 22.1 mV at u_slice4 (85.639, 83.673)
+           fail drop/VSS: 4.2797 % (at most 2), 30 mV at u_slice4 (85.818, 83.725)
+
+The slice abstract listed the ends of its M1 and M2 rails as supply pins
+besides the M5 straps, and the record of that run took this to join each
+slice to the grid at one rail point. The grid itself was complete: counted in the DEF of the power grid stage, every crossing of an M8
+strap with a slice strap of its net carries a stack from M5 to M8, 23 straps
+by 18 M8 straps, 414 stacks a net on each slice.
+
+The slice flow now writes the abstract with the M5 straps alone as supply pins
+and the lower layers as obstructions. The top's own analysis
+(``make ir-top``) reads that view, in place of the run-time copy that it had
+made for itself, and gives each slice the power of the slice's own sign-off
+run.
+
+Sign-off takes a hardened block's power from a run of that block whose inputs
+hold the block's current GDS. The first judging run (``build/so-ir``) found
+only a report of the slice before its ECO, so the slices drew nothing and the
+drop read 0.63%, all of it in the strip. The slice's power, drop and LVS were
+then run on its current GDS (``signoff run signoff/spmv_slice.toml --only
+power,ir,lvs``), which gives 37.91 mW a slice and a slice drop of 0.40%, and
+the top was judged again with that report in place.
+
+The drop still fails, by the same figure as before::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.1769 % (at most 2), 22.2 mV at u_slice4 (59.892, 57.427)
+           fail drop/VSS: 4.2994 % (at most 2), 30.1 mV at u_slice4 (59.7, 57.428)
+
+The abstract was not the cause. Sign-off places each slice strap's share of
+the slice current (2.36 mA on VSS) at one node, the midpoint of the strap's
+pin shape (57.43 um up the slice), and from there it flows along the strap to
+the nearest stacks. Its segment currents on the VSS strap at x = 59.7 um of
+u_slice4 show it::
+
+   M5,59.7000,54.4000,M5,59.7000,57.4270,1.208e-03
+   M5,59.7000,57.4270,M5,59.7000,60.8000,1.149e-03
+   M5,59.7000,54.4000,M6,59.7000,54.4000,8.827e-04
+   M5,59.7000,60.8000,M6,59.7000,60.8000,8.249e-04
+
+At sign-off's 0.463 ohm a square the 0.12 um strap has 3.86 ohm/um, so the
+3.37 um to the VSS stack at 60.8 um drop 15.0 mV. On VDD the nearest M8 strap
+passes 0.43 um from the midpoint, and its stack carries 1.31 mA::
+
+   M5,59.8920,57.0000,M5,59.8920,57.4270,1.754e-03
+   M5,59.8920,57.0000,M6,59.8920,57.0000,1.311e-03
+
+yet VDD still reads 22.2 mV. The stack of three cuts on V5, V6 and V7 (11.8,
+8.2 and 8.2 ohm a cut) takes about 12 mV of it and the M8 and M9 mesh, at
+0.401 ohm a square, the other 10 mV. A stack at the midpoint alone therefore
+does not close the drop. The flow's own analysis spreads the slice current
+over all nodes of the pins and reads only 6.7 mV at the slices (its 2.02% and
+2.19% lie in the strip, where it prices the top's cells at default activity,
+28.7 mW against the workload's 11.7), so it cannot stand in for sign-off
+here.
+
+A fix has to spread each strap's current over more stacks (M8 at a finer
+pitch over the slices, with a stack of each net near the strap midpoints),
+lower the stack's resistance beyond three cuts a level within the M6 width
+limit, and lower the mesh drop, all checked by sign-off at 37.9 mW a slice.
+None of this was tried in this pass. The drop stays in the list of open items
+with this cause.
+
+Strip height
+============
+
+The strip of 96 rows held its cells at 24.8% after placement and 27.1% after
+routing. Its height is derived in the specification, section Floorplan, from
+the horizontal wires along it (about 460 nets across the busiest cut, at the
+west end of the collector) against the tracks of M4 and M6, which give a bound
+of 63 rows if the buses spread evenly. They do not, so the height was judged by
+global routes of the placed top (``make congestion-top``, the routing stage's
+layers and 25% adjustment) at several heights, all on the new abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip rows (band split)
+     - Overflow, total
+     - Max H / V
+     - Tightest cell
+     - Wire length (um)
+     - Strip utilization, placed
+   * - 96 (0.4)
+     - 1,063
+     - 6 / 2
+     - 105%
+     - 872,200
+     - 24.8%
+   * - 92 (0.4)
+     - 1,192
+     - 6 / 1
+     - 101%
+     - 876,483
+     - 25.8%
+   * - 88 (0.4)
+     - 1,203
+     - 6 / 2
+     - 102%
+     - 872,948
+     - 26.9%
+   * - 88 (0.35)
+     - 1,159
+     - 6 / 3
+     - 104%
+     - 890,721
+     - 27.0%
+   * - 84 (0.4)
+     - 1,368
+     - 6 / 3
+     - 105%
+     - 882,139
+     - 28.3%
+   * - 80 (0.4)
+     - 1,657
+     - 7 / 1
+     - 103%
+     - 885,921
+     - 29.6%
+   * - 80 (0.3)
+     - 1,810
+     - 6 / 3
+     - 103%
+     - 903,543
+     - 29.5%
+   * - 68 (0.3)
+     - 3,482
+     - 9 / 2
+     - 114% (0.6% of the die over 100%)
+     - 923,095
+     - 34.6%
+
+Usage by layer, before (96 rows) and after (88 rows), at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - 96 rows: usage, overflow
+     - 88 rows: usage, overflow
+     - 68 rows: usage, overflow
+   * - M2
+     - 31.25%, 256
+     - 32.53%, 271
+     - 35.99%, 566
+   * - M3
+     - 12.37%, 0
+     - 12.42%, 2
+     - 15.98%, 0
+   * - M4
+     - 40.42%, 254
+     - 41.76%, 341
+     - 44.20%, 1,199
+   * - M5
+     - 9.55%, 0
+     - 9.68%, 0
+     - 12.47%, 0
+   * - M6
+     - 11.84%, 468
+     - 11.96%, 565
+     - 13.25%, 1,026
+   * - M7
+     - 14.98%, 85
+     - 15.42%, 24
+     - 16.91%, 691
+
+At 96 rows 862 of the 1,063 overflow lie in the strip, all horizontal, at
+x = 280 to 400 um where the results of columns 0 and 1 meet the load bus to
+columns 2 and 3. At 68 rows that place holds 2,669, and vertical overflow
+appears over the upper slice row (691 on M7). The strip has 88 rows, which
+keeps the overflow within 13% of the 96-row strip and the same maxima, with an
+unchanged wire length. The die goes from 530.874 x 267.84 um (142,189
+um\ :sup:`2`) to 530.874 x 265.68 um (141,043 um\ :sup:`2`). The routing
+stage's global route on the rebuilt top reads 955 overflow (5 / 3 at most,
+tightest cell 105%, none of the die over 100%), and the detailed route ends
+with no violation.
+
+After routing, the strip holds 4,420 um\ :sup:`2` of cells (35.8% of its rows)
+where the 96-row strip held 3,650. The extra area is setup repair after the
+clock tree, in mbist mode on the collector's arbiter registers
+(u_collect.arb_data_q), which missed by 75 ps at the placement estimate. The
+densest box, the collector's, is 47% full.
+
+ECO stage
+=========
+
+The routing stage ended with fill and the final files, and no step repaired
+the layout on extracted parasitics. Routing now ends after detailed routing
+(``9_route.odb``), and ``flow/top/eco.tcl`` runs on that database: the
+extraction in a session of its own (it would drop the router's patches from
+the database that the ECO writes), both corners read from it, slew, load and
+fanout repair with the test inputs free, setup in mbist and func, hold in
+every mode at once and again in shift, each with 6 ps in hand, then the
+incremental route of the nets whose pins changed, the antenna check, fill and
+the final database, DEF, netlist and SPEF.
+
+On the rebuilt top it added 21 buffers, resized 7 cells and routed 53 nets
+again, with no violation. Its report (``reports/eco.rpt``)::
+
+   before func  setup     69.1 ps TNS       0.0 ps, hold     9.1 ps TNS      0.0 ps, slew 0 cap 0 fanout 0
+   before mbist setup     20.6 ps TNS       0.0 ps, hold     9.1 ps TNS      0.0 ps, slew 0 cap 0 fanout 0
+   before shift setup    122.3 ps TNS       0.0 ps, hold     9.1 ps TNS      0.0 ps, slew 0 cap 0 fanout 0
+   after  func  setup     69.3 ps TNS       0.0 ps, hold    11.1 ps TNS      0.0 ps, slew 0 cap 0 fanout 0
+   after  mbist setup     20.8 ps TNS       0.0 ps, hold    11.1 ps TNS      0.0 ps, slew 0 cap 0 fanout 0
+   after  shift setup    122.3 ps TNS       0.0 ps, hold    11.1 ps TNS      0.0 ps, slew 0 cap 0 fanout 0
+
+The 6 ps hold margin leaves room for flat timing, which reads hold at the
+slices 4 to 6 ps worse than their views. The kit's technology LEF has no
+antenna rules and the library no diode, so antennas are only checked.
+
+Judging runs
+============
+
+``signoff run signoff/spmv_engine.toml --only
+function,logic,layout,timing,project,lvs --out build/so-top``, which is every
+check but drc, on the rebuilt top with the slice at commit 2a27cbd (its
+abstract, supply vias and first ECO stage):
+
+.. code-block:: text
+
+   PASS  size, structure, design, crossings, equiv, rtl, placement
+   PASS  bench        16 of 16 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  parasitics, electrical (19 of 19), corners (14 of 14)
+   PASS  slack        63 of 63 items passed
+   PASS  grid, macros, routing (6 of 6), power (each spmv_slice at 37.91 mW)
+   PASS  clocks       24 of 24 items passed
+   PASS  constrained, exceptions, sdc (30 of 30)
+   PASS  mutants      2 of 2 items passed
+   FAIL  ir           0 of 2 items passed
+   OPEN  levels       build/signoff/spmv_slice/report.json says PARTIAL
+   PASS  goals        2 of 2 items passed
+   PASS  faults       2 of 2 items passed
+   FAIL  record       17 of 20 items passed
+           fail cell_area_um2: 5034.9, recorded as 3977.8 (within 79.6)
+           fail setup_slack_ns: 0.037529, recorded as 0.079867 (within 0.0222)
+           fail wire_length_um: 8.4101e+05, recorded as 7.8756e+05 (within 1.58e+04)
+   N/A   frozen, lock (no ../shared/lock beside this checkout), rebuilt, antenna
+   SIGNOFF FAIL spmv_engine (not signed off): 26 passed; failed: ir, record; open: levels
+
+Sign-off's worst slack: setup +111.4 ps in func, +37.5 ps in mbist and +136.3
+ps in shift at SS, and hold +10.8 ps at FF in every mode. The record check
+compares with the figures of the last whole run, which this build changes;
+they are written again by the next whole run with ``--record``. The IR split
+check on these two reports::
+
+   PASS  ir drop spmv_slice     0.40%, limit 1%
+   FAIL  ir drop spmv_engine    4.30%, limit 2%
+   FAIL  ir drop sum            4.70%, limit 3%
+
+The level check read this build's own slice run (power, drop and LVS only),
+so it is open. The top was not rebuilt on the slice as it now stands on the
+main line (delay cells for hold, every stripped net rerouted), whose whole
+run passes.
+
+The flat timing check (``make check-flat-timing``) on the same build::
+
+   PASS  setup func SS          WNS 25.0 ps, TNS 0.0 ps
+   PASS  setup mbist SS         WNS 20.8 ps, TNS 0.0 ps
+   PASS  setup shift SS         WNS 120.0 ps, TNS 0.0 ps
+   PASS  hold func FF           WNS 7.3 ps, TNS 0.0 ps
+   PASS  hold mbist FF          WNS 7.3 ps, TNS 0.0 ps
+   PASS  hold shift FF          WNS 7.3 ps, TNS 0.0 ps
+   PASS  clock insertion        516.8 ps at u_slice5/u_align.aligned[86]$_DFF_P_/CLK over 46512 flops, limit 595 ps
+   PASS  clock skew             38.2 ps, earliest 478.6 ps at u_collect.g_queue[2].u_fifo.entry_q[0][57]$_DFFE_PP_/CLK, limit 100 ps
+
+The other top checks on the same build:
+
+.. code-block:: text
+
+   PASS  channels               widest gap 11.880 um, limit 12 um
+   PASS  pin sides              485 north, 1 southwest, 254 west
+   PASS  scan chains            126 chains from 126 scan_in ports, longest 334 of 400, clocks clk pclk
+   PASS  slvt spmv_engine       0.5% (184 of 37745 cells, 8884 LVT, 28677 RVT), limit 25%
+   PASS  scan shift slices      112 of 112 chains shift intact
+   PASS  scan shift top         14 of 14 chains shift intact
+   FAIL  utilization slice      54.0% (4827 of 8931 um2, routed limit 54%)
+
+The floorplan check passes on the placed top (strip and channels at 15.4% of
+the free area, limit 70%). The routed-layout check fails only on the slice,
+whose ECO took its routed utilization to 54.05%. The SRAM path, BIST cycle
+and four-state checks read the slice or the RTL alone and were not run.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Before (181ded4)
+     - After
+     - Limit
+   * - static drop, VDD (sign-off)
+     - 3.16%
+     - 3.18%
+     - 2.0%
+   * - static drop, VSS (sign-off)
+     - 4.28%
+     - 4.30%
+     - 2.0%
+   * - IR split, slice + top
+     - 0.39% + 4.28%
+     - 0.40% + 4.30%
+     - 1.0% + 2.0%, 3.0% in sum
+   * - global-route overflow at placement
+     - 1,063 (96 rows)
+     - 1,203 (88 rows)
+     -
+   * - global-route overflow, routing stage
+     - 763
+     - 955
+     -
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - setup WNS, func / mbist / shift, SS, sign-off (ps)
+     - +79.9 (worst mode)
+     - +111.4 / +37.5 / +136.3
+     - 0
+   * - hold WNS, FF, sign-off (ps)
+     - +10.3
+     - +10.8
+     - 0
+   * - setup WNS, func / mbist / shift, SS, flow after the ECO (ps)
+     - +45.7 (func)
+     - +69.3 / +20.8 / +122.3
+     - 0
+   * - hold WNS, FF, flow after the ECO (ps)
+     - +10.7
+     - +11.1
+     - 0
+   * - setup WNS, func / mbist / shift, SS, flat (ps)
+     - +29.3 / +29.3 / +201.5
+     - +25.0 / +20.8 / +120.0
+     - 0
+   * - hold WNS, FF, flat, every mode (ps)
+     - +8.5
+     - +7.3
+     - 0
+   * - insertion / skew, flat (ps)
+     - 508.1 / 38.2
+     - 516.8 / 38.2
+     - 595 / 100
+   * - die area (um\ :sup:`2`)
+     - 142,189 (530.874 x 267.84)
+     - 141,043 (530.874 x 265.68)
+     - 142,200
+   * - strip utilization, routed
+     - 27.1% (96 rows)
+     - 35.8% (88 rows)
+     -
+
+Not run: drc (left for the final run), the SRAM path, BIST cycle and
+four-state checks. The flow figures before the change are those of the
+record "Top level, first pass to GDS".
