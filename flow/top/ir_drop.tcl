@@ -6,8 +6,8 @@ source flow/top/settings.tcl
 read_def $::env(FLOW_DEF)
 read_sdc $::env(FLOW_SDC)
 
-# M8 and M9 carry no resistance in the kit, which stops the drop analysis, so they take the values that
-# sign-off gives them
+# M8 and M9 carry no resistance in the kit, which stops the drop analysis, so they take M7's sheet
+# resistance at their own minimum width; sign-off gives them 0.401 ohm a square
 set_layer_rc -layer M8 -resistance 1.0E-02 -capacitance 1.47E-01
 set_layer_rc -layer M9 -resistance 1.0E-02 -capacitance 1.47E-01
 estimate_parasitics -placement
