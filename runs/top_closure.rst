@@ -67,10 +67,9 @@ yet VDD still reads 22.2 mV. The stack of three cuts on V5, V6 and V7 (11.8,
 0.401 ohm a square, the other 10 mV. A stack at the midpoint alone therefore
 does not close the drop. The flow's own analysis spreads the slice current
 over all nodes of the pins, gives M8 and M9 far less resistance than sign-off,
-and reads only 6.7 mV at the slices (its 2.02% and
-2.19% lie in the strip, where it prices the top's cells at default activity,
-28.7 mW against the workload's 11.7), so it cannot stand in for sign-off
-here.
+and reads only 6.7 mV at the slices (its 2.02% and 2.19% lie in the strip,
+where it prices the top's cells at default activity, 28.7 mW against the
+workload's 11.7), so it cannot stand in for sign-off here.
 
 A fix has to spread each strap's current over more stacks (M8 at a finer
 pitch over the slices, with a stack of each net near the strap midpoints),
