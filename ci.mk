@@ -1,23 +1,37 @@
 CI_DIR := build/ci
 SIGNOFF := signoff
 
-# function sign-off of both levels: lock, design description and the testbench on the RTL
-# the slices are tested where they stand, by the top's bench, so the mutant draw runs once, at the top
-ci-function:
-	$(SIGNOFF) run signoff/spmv_slice.toml --only lock,design,bench --out $(CI_DIR)/spmv_slice.function
-	$(SIGNOFF) run signoff/spmv_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/spmv_engine.function
-
-# early sign-off: the slice on the layout that CI placed, the top on its synthesized netlist
-ci-early: ci-flow $(TOP_DIR)/1_synth.v
-	$(SIGNOFF) run signoff/spmv_slice.toml --early $(SLICE_DIR)/6_stitch.def --out $(CI_DIR)/spmv_slice.early
-	$(SIGNOFF) run signoff/spmv_engine.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/spmv_engine.early
+# cores of the parts that run side by side, as fifteenths of CI_CORES
+# a testbench build takes four cores, and the mutant draw runs longest, so it has the largest share
+CI_CORES ?= $(shell nproc)
+ci_share = $(shell expr $(CI_CORES) \* $(1) / 15 \| 1)
+MUTANT_CORES := $(call ci_share,5)
+TOP_FUNCTION_CORES := $(call ci_share,4)
+SLICE_FUNCTION_CORES := $(call ci_share,4)
+LAYOUT_CORES := $(call ci_share,2)
 
 # reference model and vectors
 ci-model:
 	python3 -m unittest discover -s model -t .
 	python3 tests/cases/generate.py --check
 
-# equivalence of the stitched slice netlist with the RTL, and the floorplan and scan targets
+# function sign-off of both levels: lock, design description, testbench and coverage on the RTL
+# the slices are tested where they stand, by the top's bench, so the mutant draw runs once, at the top
+ci-function-slice:
+	$(SIGNOFF) run signoff/spmv_slice.toml --only lock,design,bench,coverage -j $(SLICE_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_slice.function
+ci-function-top:
+	$(SIGNOFF) run signoff/spmv_engine.toml --only lock,design,bench,coverage -j $(TOP_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_engine.function
+ci-mutants:
+	$(SIGNOFF) run signoff/spmv_engine.toml --only mutants -j $(MUTANT_CORES) --out $(CI_DIR)/spmv_engine.mutants
+
+# layout part, one step at a time on its own cores: the slice through global placement with the flow's
+# checks, its equivalence with the RTL, the floorplan and scan targets, and the top's synthesis
+ci-layout:
+	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_CORES) EQUIV_THREADS=$(LAYOUT_CORES) \
+		ci-flow ci-equiv ci-floorplan $(TOP_DIR)/1_synth.v
+
 ci-equiv: equiv-slice
 ci-floorplan: check-floorplan-slice
 	python3 tests/checks/floorplan_faults.py --def $(PLACED_SLICE_DEF) --settings flow/slice/settings.tcl \
@@ -26,9 +40,19 @@ ci-floorplan: check-floorplan-slice
 		--macro 'u_xbuf0.*=MY' --macro 'u_xbuf1.*=MY' --macro 'u_desc.*=R0' --macro-count 5 --flush south \
 		--channel-limit $(CHANNEL_LIMIT) --channel-rule empty --pins 'north:*'
 
-ci: ci-model ci-function ci-flow ci-equiv ci-early ci-floorplan
+# early sign-off: the slice on the layout that CI placed, the top on its synthesized netlist
+# each waits for the function run of its level and takes over its cores
+ci-early-slice: ci-layout | ci-function-slice
+	$(SIGNOFF) run signoff/spmv_slice.toml --early $(SLICE_DIR)/6_stitch.def -j $(SLICE_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_slice.early
+ci-early-top: ci-layout | ci-function-top
+	$(SIGNOFF) run signoff/spmv_engine.toml --early $(TOP_DIR)/1_synth.v -j $(TOP_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_engine.early
 
-.PHONY: ci ci-function ci-early ci-model ci-equiv ci-floorplan
+ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-slice ci-early-top
+
+.PHONY: ci ci-model ci-function-slice ci-function-top ci-mutants ci-layout ci-equiv ci-floorplan \
+	ci-early-slice ci-early-top
 
 # sign-off of every level from a clean checkout: the slice to GDS and its whole run, the top to GDS and
 # its whole run (which needs the slice's), then the project's own checks; runs outside CI
