@@ -26,9 +26,9 @@ ci-function-top:
 ci-mutants:
 	$(SIGNOFF) run signoff/spmv_engine.toml --only mutants -j $(MUTANT_CORES) --out $(CI_DIR)/spmv_engine.mutants
 
-# layout part, one step at a time on its own cores: the slice through global placement with the flow's
-# checks, its equivalence with the RTL, the floorplan and scan targets, and the top's synthesis
-ci-layout:
+# layout part, one step at a time on its own cores after the model: the slice through global placement
+# with the flow's checks, its equivalence with the RTL, the floorplan and scan targets, and the top's synthesis
+ci-layout: ci-model
 	$(MAKE) --no-print-directory -j1 THREADS=$(LAYOUT_CORES) EQUIV_THREADS=$(LAYOUT_CORES) \
 		ci-flow ci-equiv ci-floorplan $(TOP_DIR)/1_synth.v
 
