@@ -14,6 +14,7 @@ LAYOUT_CORES := $(call ci_share,2)
 ci-model:
 	python3 -m unittest discover -s model -t .
 	python3 tests/cases/generate.py --check
+	$(MAKE) --no-print-directory test-own-checks test-handoff
 
 # function sign-off of both levels: lock, design description, testbench and coverage on the RTL
 # the slices are tested where they stand, by the top's bench, so the mutant draw runs once, at the top
@@ -56,11 +57,19 @@ ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-sli
 
 # sign-off of every level from a clean checkout: the slice to GDS and its whole run, the top to GDS and
 # its whole run (which needs the slice's), then the project's own checks; runs outside CI
+# each whole run records its figures in runs/signoff.csv, and the top's flow runs beside the slice's run
+SIGNOFF_CORES ?= 10
 signoff-slice: route-slice slice-views
-	$(SIGNOFF) run signoff/spmv_slice.toml
+	$(SIGNOFF) run signoff/spmv_slice.toml -j $(SIGNOFF_CORES) --record
 signoff-top: signoff-slice route-top
-	$(SIGNOFF) run signoff/spmv_engine.toml
+	$(SIGNOFF) run signoff/spmv_engine.toml -j $(SIGNOFF_CORES) --record
 signoff: signoff-top
 	$(MAKE) own-checks
 
-.PHONY: signoff signoff-slice signoff-top
+# release bars on both levels, after make signoff and make handoff; nothing may be open
+RELEASE_DIR := build/release
+release:
+	$(SIGNOFF) run signoff/spmv_slice.toml -j $(SIGNOFF_CORES) --release --out $(RELEASE_DIR)/spmv_slice
+	$(SIGNOFF) run signoff/spmv_engine.toml -j $(SIGNOFF_CORES) --release --out $(RELEASE_DIR)/spmv_engine
+
+.PHONY: signoff signoff-slice signoff-top release
