@@ -59,6 +59,7 @@ $(TOP_DIR)/7_detail_place.odb $(TOP_DIR)/7_detail_place.def &: $(TOP_DIR)/7_deta
 # clock tree, routing and the merged GDS
 # both corners are timed from the tree on, each with the slice's own view
 SLICE_LIB_FF ?= $(SLICE_DIR)/views/spmv_slice_FF.lib
+$(SLICE_LIB_FF): $(SLICE_LEF) ;
 SLICE_GDS ?= $(SLICE_DIR)/final.gds
 TOP_CORNER_ENV := $(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS)" SLICE_LIB_SS=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF)
 TOP_LATE_TCL := flow/top/corners.tcl flow/top/clock_reports.tcl $(TOP_TCL) $(TOP_SDC_ALL) $(SLICE_LIB) $(SLICE_LIB_FF)
