@@ -9,8 +9,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strip and channel grid, mesh over everything
-# the M5 straps repeat the slice's own, so the rails of the strip and the channels reach M8 the same
-# way as the slices do
+# the M5 straps repeat the slice's own, so the rails of the strip and the channels reach M8 at the
+# same places as the slices do
 # vias above M6 take a cut pitch of their own, because the default arrays of the via rules break the
 # cut spacing there, and the stacks from M5 to M8 keep to three rows of cuts, because a stack as tall as
 # an M8 strap leaves M6 pads wider than M6's 0.64 um limit
@@ -19,9 +19,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset -extend_to_core_ring
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset -extend_to_core_ring
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $m9_pitch \
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
   -offset $m9_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -29,10 +29,12 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.2 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.2
 
 # slices
-# each M8 strap that crosses a slice drops a via stack onto the slice's M5 supply pins below it
+# each M8 strap that crosses a slice drops a via stack onto the slice's M5 supply pins below it; the
+# slices draw their current through few of them, so these stacks split into single cuts with pads of
+# their own and fill the whole crossing
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells spmv_slice \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.2 -max_rows $stack_rows
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $stack_cut_pitch -split_cuts $stack_split
 
 pdngen
 
@@ -46,7 +48,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set m9 [[ord::get_db_tech] findLayer M9]
-set half [expr {round($mesh_width * $dbu / 2)}]
+set half [expr {round($feed_width * $dbu / 2)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -63,7 +65,7 @@ foreach net_name {VDD VSS} {
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
         $pin setPlacementStatus FIRM
-        puts $feeds [format "%.3f, %.3f, %.3f, %.3f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $mesh_width $volts]
+        puts $feeds [format "%.3f, %.3f, %.3f, %.3f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $feed_width $volts]
         incr count
       }
     }

@@ -41,20 +41,32 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
-set mesh_width 1.6
-set mesh_spacing 1.0
-set m8_pitch 6.4
+# each slice strap draws its current at its midpoint row (slice y 57.43 um), so the M8 pitch is set
+# to divide the 126.9 um between the two slice rows 30 times, and the offset puts a VSS strap just
+# below and a VDD strap just above each midpoint row, 0.51 um clear of it
+set m8_width 1.1
+set m8_spacing 1.015
+set m8_pitch 4.23
+set m8_offset 1.38
+# over the slices every stack fills its crossing with cuts, each with its own M6 and M7 pad, since a
+# single via array taller than three rows leaves M6 pads wider than the deck allows; at 0.11 um the M7
+# pads of a stack end 40 nm apart, the deck's tip-to-tip minimum, where 0.1 um left 38 nm
 set stack_rows 3
-set m8_offset 3.2
+set stack_cut_pitch 0.11
+set stack_split {M6 0.11 M7 0.11}
 # M9 repeats every 6.25 um, because the strip draws most of the top's own current and lies 17 to 43 um
-# from the nearest row of feed points, and at 12.5 um the M9 runs there alone dropped some 7 mV
+# from the nearest row of feed points, and at 12.5 um the M9 runs there alone dropped some 7 mV; the
+# straps are as wide as the 2 um width limit allows with 1 um between them
+set m9_width 1.98
+set m9_spacing 1.0
 set m9_pitch 6.25
 set m9_offset 3.0
 
 # feed points
 # the tile's upper grid is modelled as a feed on every M9 strap at each 50 um step north, the pitch
 # of a fine bump array, so no point of an M9 strap is more than 25 um from a feed; each feed is a
-# supply pin on M9, a square as wide as the strap
+# supply pin on M9, a square of 1.6 um centred on the strap
+set feed_width 1.6
 set feed_pitch 50.0
 set supply_volts 0.7
 set slice_power 0.019
