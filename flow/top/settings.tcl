@@ -49,11 +49,12 @@ set m8_spacing 1.015
 set m8_pitch 4.23
 set m8_offset 1.38
 # over the slices every stack fills its crossing with cuts, each with its own M6 and M7 pad, since a
-# single via array taller than three rows leaves M6 pads wider than the deck allows; at 0.11 um the M7
-# pads of a stack end 40 nm apart, the deck's tip-to-tip minimum, where 0.1 um left 38 nm
+# single via array taller than three rows leaves M6 pads wider than the deck allows; the pitch of
+# 0.13 um keeps the 54 nm M6 pads 72 nm apart and the M7 pads clear of their 50 nm end-of-line keepout,
+# both rules of the technology LEF that 0.11 um broke at every cut
 set stack_rows 3
-set stack_cut_pitch 0.11
-set stack_split {M6 0.11 M7 0.11}
+set stack_cut_pitch 0.13
+set stack_split {M6 0.13 M7 0.13}
 # M9 repeats every 6.25 um, because the strip draws most of the top's own current and lies 17 to 43 um
 # from the nearest row of feed points, and at 12.5 um the M9 runs there alone dropped some 7 mV; the
 # straps are as wide as the 2 um width limit allows with 1 um between them
