@@ -375,3 +375,125 @@ Results
 Not run: drc (left for the final run), the SRAM path, BIST cycle and
 four-state checks. The flow figures before the change are those of the
 record "Top level, first pass to GDS".
+
+Static drop at the top
+======================
+
+The last judging run of the old grid failed the drop at the centre of
+u_slice4::
+
+   fail drop/VDD: 3.1769 % (at most 2), 22.2 mV at u_slice4 (59.892, 57.427)
+   fail drop/VSS: 4.2994 % (at most 2), 30.1 mV at u_slice4 (59.7, 57.428)
+
+Sign-off's solver draws each slice strap's 2.36 mA at the strap's midpoint.
+Its current map splits the path to the feed points into three parts, which
+add up to the reported figures. On VSS the nearest stacks lay 3.03 and 3.37 um
+from the midpoint, and that much of the 0.12 um M5 strap took 14.1 mV. On VDD
+an M8 strap passed 0.43 um from it, but its three-cut stack carried 1.31 mA
+and took 11.5 mV. M8 and M9 took about 7.8 mV on both nets.
+
+The grid was revised in one step (commits a4e30ae and c12ff12):
+
+- M8 straps of 1.1 um at 4.23 um a pair, so that the pitch divides the
+  126.9 um between the two rows of strap midpoints, with a VSS strap 0.51 um
+  below and a VDD strap 0.51 um above each row. The 1.0 um spacing that long
+  M8 straps need allows no closer approach for both nets.
+- Stacks over the slices split into single cuts with their own M6 and M7
+  pads, eight to a crossing at 0.13 um. At 0.11 um the router reported
+  268,272 violations on the stacks (M6 pads 56 nm apart where the LEF asks
+  72 nm beside wide metal, and M7 pad ends inside their 50 nm keepout), and
+  at 0.13 um it reported none.
+- M9 straps of 1.98 um in place of 1.6 um, at the same 6.25 um pitch and
+  with the same feed points of 1.6 um.
+
+Grid variants were compared first with sign-off's solver and its sheet and
+cut resistances on the grid alone, each slice at 37.9 mW. The old grid read
+3.12% and 4.25% there, within 0.06% of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - Grid
+     - VDD
+     - VSS
+   * - old grid
+     - 3.12%
+     - 4.25%
+   * - split stacks at 0.1 um, old M8
+     - 1.72%
+     - 3.16%
+   * - split stacks, M8 1.6 um at 5.29 um, VDD strap over the midpoints
+     - 1.69%
+     - 2.56%
+   * - the same with M9 at 1.9 um
+     - 1.57%
+     - 2.44%
+   * - split stacks at 0.1 um, M8 1.1 um centred on the midpoints, M9 1.9 um
+     - 2.00%
+     - 2.16%
+   * - M8 1.6 um centred on the midpoints, M9 1.9 um
+     - 2.01%
+     - 2.20%
+   * - as built: split stacks at 0.13 um, M8 1.1 um centred, M9 1.98 um
+     - 2.14%
+     - 2.28%
+
+The top was rebuilt with ``make route-top`` and routed with no violations.
+Global routing ended with 948 overflow (M6 616, M7 24, M4 215), against 955
+(M6 361, M7 155, M4 318) on the previous build, which was made on an older
+slice. M6 lost 4% of its resource to the pads over the slices and took 255
+more overflow, all of it cleared by detailed routing.
+
+The judging run ``signoff run signoff/spmv_engine.toml -j 4 --only
+ir,grid,macros,routing --out build/so-ir-1`` passed grid, macros and
+routing::
+
+   PASS  grid         7 of 7 items passed, 354 s
+   PASS  macros       7 of 7 items passed, 663 s
+   PASS  routing      6 of 6 items passed, 987 s
+
+Its drop is not a figure for the slices. The rebuild streamed the slice GDS
+again, which changed its hash, so sign-off found no slice report whose inputs
+hold that GDS and gave each slice no power. The solver then read 0.53% on VDD
+and 0.51% on VSS, the top's own cells alone. The run was stopped after the
+drop step. The drop of the new grid at 37.9 mW a slice is therefore the
+estimate of the solver on the grid alone: 15.0 mV (2.14%) on VDD and 16.0 mV
+(2.28%) on VSS, at u_slice6 and u_slice5. The parts of the path for the
+worst strap are given in the specification, section "Power grid". The M5 run
+fell from 14.1 to 4.4 mV on VSS, the stack from 11.5 to 6.2 mV on VDD, and the
+mesh from about 7.8 to 5.7 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Before
+     - After
+     - Limit
+   * - static drop, VDD
+     - 3.18% (sign-off)
+     - 2.14% (estimate)
+     - 2.0%
+   * - static drop, VSS
+     - 4.30% (sign-off)
+     - 2.28% (estimate)
+     - 2.0%
+   * - global-route overflow, routing stage
+     - 955
+     - 948
+     -
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+The drop still misses its share by 1.0 mV on VDD and 2.0 mV on VSS. The M5
+run and the stack together are still 10 mV. The next revision should carry
+the midpoint current to M8 on M6 and M7 from the midpoint itself, because
+the M8 spacing rule keeps both nets 0.5 um from it. A sign-off figure needs
+the slice's power, drop and LVS run again on the slice GDS as now streamed,
+and then the top's ir group. Not run: drc, and the ir split check, which fails
+for want of a top report (``make check-ir-split``: "missing
+build/so-ir-1/report.json").
