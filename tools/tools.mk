@@ -1,4 +1,4 @@
-THREADS ?= 8
+THREADS ?= 4
 
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
