@@ -118,3 +118,47 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 router, deck not run
      - 4,420 in the strip (35.8%)
      - top_closure
+   * - signoff-clean-1
+     - ffd2a1e
+     - spmv_slice
+     - fresh clone, GDS and whole sign-off: PASS
+     - +28.8
+     - 0
+     - +14.8
+     - 0 router violations
+     - 0 beyond stock (36 of 156 windows)
+     - 4,755 (53.9%)
+     - release
+   * - signoff-clean-1
+     - ffd2a1e
+     - spmv_engine
+     - fresh clone, GDS and whole sign-off: OPEN (ir 3.18%, 4.30%); flat hold -1.0 ps
+     - +71.2 (sign-off), +3.9 (flat)
+     - 0
+     - +11.1 (sign-off), -1.0 (flat)
+     - 0 router violations
+     - 0 beyond stock (292 of 1,458 windows)
+     - 4,102
+     - release
+   * - release
+     - 83b6487
+     - spmv_slice
+     - fresh clone, GDS and whole sign-off: PASS
+     - +28.8
+     - 0
+     - +14.8
+     - 0 router violations
+     - 0 beyond stock (36 of 156 windows)
+     - 4,755 (53.9%)
+     - release
+   * - release
+     - 83b6487
+     - spmv_engine
+     - fresh clone, GDS and whole sign-off: OPEN (ir 2.20%, 2.32%); flat setup -7.5 ps, hold -2.8 ps
+     - +17.9 (sign-off), -7.5 (flat)
+     - 0 (sign-off), -14.8 (flat)
+     - +11.4 (sign-off), -2.8 (flat)
+     - 0 router violations
+     - 0 beyond stock (292 of 1,458 windows)
+     - 4,152
+     - release

@@ -392,7 +392,7 @@ from the midpoint, and that much of the 0.12 um M5 strap took 14.1 mV. On VDD
 an M8 strap passed 0.43 um from it, but its three-cut stack carried 1.31 mA
 and took 11.5 mV. M8 and M9 took about 7.8 mV on both nets.
 
-The grid was revised in one step (commits a4e30ae and c12ff12):
+The grid was revised in one step (commits 1cb5555 and 6130bac):
 
 - M8 straps of 1.1 um at 4.23 um a pair, so that the pitch divides the
   126.9 um between the two rows of strap midpoints, with a VSS strap 0.51 um
@@ -497,3 +497,16 @@ the slice's power, drop and LVS run again on the slice GDS as now streamed,
 and then the top's ir group. Not run: drc, and the ir split check, which fails
 for want of a top report (``make check-ir-split``: "missing
 build/so-ir-1/report.json").
+
+The release run (record "Release 1.0") judged this grid with the slices at
+their own run's power::
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.2003 % (at most 2), 15.4 mV at u_slice4 (59.892, 57.427)
+           fail drop/VSS: 2.3166 % (at most 2), 16.2 mV at u_slice4 (59.7, 57.428)
+
+This is within 0.06 points of the estimate, and it is the third grid judged
+against the 2.0% share: the abstract with the M5 straps alone (3.18%, 4.30%),
+split stacks at 0.11 um (estimate 2.00%, 2.16%, refused by the router's
+spacing rules) and this grid. With the slice's 0.40% the sum is 2.72%, within
+the 3% limit, but the top's share stays open.
