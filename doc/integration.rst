@@ -11,8 +11,7 @@ is timed and routed against it. Behaviour at the ports and registers is given
 in the Interface document, and the design in the Specification.
 
 Each figure below names the run that made it, from the table of runs in
-Runs. Figures marked as placeholders are not yet measured and will come from
-the release run. Figures that rest on the SRAM macros' typical-only view are
+Runs. Figures that rest on the SRAM macros' typical-only view are
 estimates. The design is not signed off (section Estimated and unchecked
 items).
 
@@ -92,9 +91,8 @@ own.
      - 138.8
 
 These figures were read off the routed slice of run slice-route, and the
-top's clock balancing uses them. The sign-off run slice-route-2 reports
-237.3 ps of latency and 26.2 ps of skew, counted with the driving cell on the
-pin.
+top's clock balancing uses them. The slice's sign-off in the release run
+reports 200.2 ps of mean clock arrival at SS and 27.6 ps of skew.
 
 The top must bring the clock to each slice pin early by the slice's own
 insertion, so that the slice registers are clocked together with the top's
@@ -151,11 +149,11 @@ therefore time the slice inputs from its own drivers.
 Power and static drop
 ---------------------
 
-The slice draws 37.9 mW at the workload (run slice-route-2, estimate). Of
-this, the analysis of static drop takes 3 mW for each 256x64 macro and 5 mW for
-each 256x128 macro, 19 mW in all. The 3% drop limit is shared out as 1.0%
-inside the slice and 2.0% in the top, because their drops add. The slice
-drops 0.39% (run slice-route-2).
+The slice draws 37.9 mW at the workload (release run, estimate). Of this,
+the analysis of static drop takes 3 mW for each 256x64 macro and 5 mW for each
+256x128 macro, 19 mW in all. The 3% drop limit is shared out as 1.0% inside
+the slice and 2.0% in the top, because their drops add. The slice drops 0.40%
+(release run).
 
 
 Engine
@@ -164,10 +162,9 @@ Engine
 Outline and pins
 ----------------
 
-The engine is 530.874 x 267.84 um (142,189 um\ :sup:`2`, run top-route-2),
-against a limit of 142,200 um\ :sup:`2`. The release outline may be smaller
-(placeholder). The slices stand in two rows of four, all in R0, below a strip
-of 96 rows along the north edge. The top routes on M1 to M7 and uses M6 and
+The engine is 530.874 x 265.68 um (141,043 um\ :sup:`2`, release run),
+against a limit of 142,200 um\ :sup:`2`. The slices stand in two rows of
+four, all in R0, below a strip of 88 rows along the north edge. The top routes on M1 to M7 and uses M6 and
 M7 over the slices. M8 and M9 carry power only.
 
 .. list-table::
@@ -204,11 +201,14 @@ Power grid and supply pins
 --------------------------
 
 The engine adds a mesh on M8 and M9 over its whole outline. M8 straps are
-1.6 um wide in pairs 1.0 um apart and repeat every 6.4 um. M9 straps have the
-same width and spacing and repeat every 6.25 um, half the pitch first drawn,
-because the strip draws most of the top's own current and lies 17 to 43 um
-from the nearest feed. Via stacks of three rows of cuts join the M8 straps to
-the slices' M5 straps and to the strip's own grid.
+1.1 um wide, a VSS and a VDD strap 1.015 um apart in each pair, and repeat
+every 4.23 um from an offset of 1.38 um, so that a pair lies either side of
+the line along which each slice row's straps are fed. M9 straps are 1.98 um
+wide, 1.0 um apart in each pair, and repeat every 6.25 um. Over the slices
+each crossing of an M8 strap with a slice strap of its net holds eight single
+cuts at 0.13 um from M5 to M8, each with its own M6 and M7 pad. Stacks of three
+rows of cuts join the M8 straps to the strip's and the channels' own grid.
+The specification derives these sizes.
 
 The supply pins model the tile's upper grid as a fine bump array. Each M9
 strap carries a pin every 50 um north, starting 25 um from the south edge,
@@ -224,9 +224,9 @@ The core clock enters at the southwest corner, where the tile's clock spine
 ends. A trunk placed by script runs along the channel between the slice rows
 to a root at the centre and branches with matched delay to the eight slice
 pins and to the strip's tree. The spine must treat the corner pin as a sink
-with an insertion delay inside the engine of 508.1 ps at SS (flat, with the
-5% derates, run top-route-2) and a limit of 595 ps. The skew across all
-registers of both levels is 38.2 ps against 100 ps (run top-route-2). pclk
+with an insertion delay inside the engine of 536.8 ps at SS (flat, with the
+5% derates, release run) and a limit of 595 ps. The skew across all
+registers of both levels is 58.4 ps against 100 ps (release run). pclk
 enters on the north edge, beside the register file.
 
 Resets
@@ -311,7 +311,7 @@ shift cycles.
    :header-rows: 1
    :widths: 34 16 16 34
 
-   * - Chains (run top-route-2)
+   * - Chains (release run)
      - Clock
      - Flops
      - Lie in
@@ -375,19 +375,19 @@ Power by mode
      - Engine
      - Source
    * - functional, workload
-     - 312.3 mW
-     - run top-route-2, estimate
+     - 314.2 mW at TT
+     - release run, estimate
    * - memory BIST
-     - placeholder
      - not measured
+     -
    * - scan shift
-     - placeholder
      - not measured
+     - 
 
-The static drop of the engine is 3.16% on VDD and 4.28% on VSS at the slices'
-supply pins (run top-route-2), against its 2.0% share. That run read an
-abstract whose M1 and M2 rails were also supply pins. With the M5 straps
-alone, the flow's own analysis gives 1.75%.
+The static drop of the engine is 2.20% on VDD and 2.32% on VSS (release
+run), against its 2.0% share, worst where the analysis feeds the strap
+midpoints of u_slice4. With the slice's 0.40% the sum is 2.72%, within the 3%
+limit.
 
 
 Hand-off views
@@ -470,16 +470,18 @@ Estimated and unchecked items
   every mode and corner, and every SRAM path and power figure is an estimate.
 - The macros have no layout. DRC and LVS take them as black boxes from their
   abstracts, and the GDS holds only their pins.
-- DRC of the slice ran on 36 of the die's 156 sample windows. The engine's
-  DRC found 24 M4 spacing markers inside the slice at the stacked x buffers
-  (run top-route-2) that the slice's own run missed. They are open.
-- The engine's static drop is open (section Power by mode). It was judged
-  with a slice abstract whose M1 and M2 rails were also supply pins, and it
-  is unchecked with the abstract described in section Supply pins and
-  straps.
-- The gate-level BIST run with a faulty macro is open at the slice, because
-  the flattened netlist renames the macro instance. The RTL run passes.
+- DRC ran on sampled windows: 36 of the slice's 156 and 292 of the engine's
+  1,458 (release run). The M4 spacing fault at the stacked x buffers, which
+  an earlier engine run found inside the slice, was removed by construction
+  (supply vias kept 64 nm clear of every macro pin edge), as the run record
+  "Slice closure" shows for all five macros.
+- The engine's static drop misses its 2.0% share, at 2.20% on VDD and 2.32% on
+  VSS (release run, section Power by mode). With the slice's 0.40% the sum is
+  2.72%, within the 3% limit, but the split between the levels is not met.
 - Power in the memory BIST and scan shift modes has not been measured.
-- Both levels miss sign-off on the items above, and the open list is kept
-  with the sign-off configuration. The views are those of the best routed
-  databases until the release run.
+- Flat timing across the hierarchy misses by 7.5 ps of setup at SS on the
+  result path from u_slice0 into the collector and by 2.8 ps of hold at FF on
+  five m_axis_tdata outputs (release run), where the top's own sign-off,
+  which times the slices through their views, reads +17.9 ps and +54.4 ps.
+- The engine is not signed off on these items, which are listed with the
+  sign-off configuration. The views are those of the release run.

@@ -896,9 +896,10 @@ and cut resistances and 37.9 mW a slice, for the previous grid (M8 1.6 um at
      - 15.0
      - 16.0
 
-The 2.0% share is 14 mV, so this grid still misses it on both nets, by 1.0 and
-2.0 mV (estimate from the solver on the grid alone, without the top's own
-cells).
+The 2.0% share is 14 mV, so this grid still misses it on both nets. The
+figures above are the solver's on the grid alone, without the top's own cells.
+Sign-off on the built engine (release run) reads 15.4 mV (2.20%) on VDD and
+16.2 mV (2.32%) on VSS.
 
 The tile's upper grid is modelled as feed points on every M9 strap every
 50 um, the pitch of a fine bump array, so no point of an M9 strap is more
