@@ -86,6 +86,16 @@ Own checks, release run::
    PASS  utilization slice      53.9% (4810 of 8931 um2, routed limit 54%)
    PASS  channels top           widest gap 11.880 um, limit 12 um
    PASS  scan chains top        126 chains from 126 scan_in ports, longest 334 of 400, clocks clk pclk
+   PASS  bist cycles            2592 cycles for all 40 macros, limit 16000
+   PASS  scan shift slices      112 of 112 chains shift intact
+   PASS  scan shift top         14 of 14 chains shift intact
+   PASS  four-state controls    588 clock edges checked, 0 with an unknown control output
+   PASS  ir drop spmv_slice     0.40%, limit 1%
+   FAIL  ir drop spmv_engine    2.32%, limit 2%
+   PASS  ir drop sum            2.72%, limit 3%
+
+``make signoff`` therefore ended with exit status 2, on the six failing lines
+of the own checks, after both sign-off runs had finished.
 
 Flat timing
 -----------
@@ -172,7 +182,7 @@ Run times
 ---------
 
 signoff-clean-1 took from 16:33 to 18:40 and the release run from 17:19 to
-19:30 on the same machine, side by side and beside a CI run, so each ran
+19:24 on the same machine, side by side and beside a CI run, so each ran
 slower than alone. In the release run, the slice's sign-off took 39 minutes and
 the top's 59, both with 10 cores. ``make handoff`` took under a minute and
 wrote both levels' GDS, netlists and SPEF at SS, TT and FF, the slice's
