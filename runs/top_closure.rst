@@ -254,7 +254,7 @@ abstract, supply vias and first ECO stage):
            fail cell_area_um2: 5034.9, recorded as 3977.8 (within 79.6)
            fail setup_slack_ns: 0.037529, recorded as 0.079867 (within 0.0222)
            fail wire_length_um: 8.4101e+05, recorded as 7.8756e+05 (within 1.58e+04)
-   N/A   frozen, lock (no ../shared/lock beside this checkout), rebuilt, antenna
+   N/A   frozen, lock (no locked limits beside this checkout), rebuilt, antenna
    SIGNOFF FAIL spmv_engine (not signed off): 26 passed; failed: ir, record; open: levels
 
 Sign-off's worst slack: setup +111.4 ps in func, +37.5 ps in mbist and +136.3
