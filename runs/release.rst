@@ -205,7 +205,8 @@ Not run or not judged
 CI
 --
 
-``.ci/run`` passed from a fresh clone at commit 73587f1 (the release commit
-with the layout tool's default thread count set to the four that every run
-passes explicitly) in 1,936 s, with ``CI_CORES=8`` while both clean runs used
-the rest of the machine.
+``.ci/run`` passed from a fresh clone at commit 6d65b51, which adds only
+documents, records and open items to the release commit, in 871 s on the
+machine's 15 cores with nothing else running. An earlier pass at commit 73587f1
+took 1,936 s with ``CI_CORES=8`` while both clean runs used the rest of the
+machine.
