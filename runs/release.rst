@@ -205,8 +205,9 @@ Not run or not judged
 CI
 --
 
-``.ci/run`` passed from a fresh clone at commit 6d65b51, which adds only
-documents, records and open items to the release commit, in 871 s on the
+``.ci/run`` passed from a fresh clone at commit 6d65b51, which adds to the
+release commit the layout tool's default of four threads (the count that every
+run passes) and otherwise only documents, records and open items, in 871 s on the
 machine's 15 cores with nothing else running. An earlier pass at commit 73587f1
 took 1,936 s with ``CI_CORES=8`` while both clean runs used the rest of the
 machine.
