@@ -135,8 +135,8 @@ IR_TOP_REPORT ?= build/signoff/spmv_engine/report.json
 
 check-ir-split:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 checks/ir_split.py --level spmv_slice $(IR_SLICE_REPORT) 1.0 \
-		--level spmv_engine $(IR_TOP_REPORT) 2.0 --total 3.0 \
+	@python3 checks/ir_split.py --level spmv_slice $(IR_SLICE_REPORT) signoff/spmv_slice.limits.toml \
+		--level spmv_engine $(IR_TOP_REPORT) signoff/spmv_engine.limits.toml --total 3.0 \
 		> $(CHECKS_DIR)/ir_split.txt; $(call show_result,$(CHECKS_DIR)/ir_split.txt)
 
 OWN_CHECKS := check-flat-timing check-sram-paths check-vt-share check-routed-layout check-bist-cycles \

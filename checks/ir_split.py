@@ -3,6 +3,7 @@ import argparse
 import json
 import os
 import sys
+import tomllib
 
 from floorplan_targets import Report
 
@@ -23,6 +24,18 @@ def drop(path):
     return float(figure)
 
 
+def share(limit):
+    try:
+        return float(limit)
+    except ValueError:
+        pass
+    with open(limit, "rb") as file:
+        value = tomllib.load(file).get("limits", {}).get("ir_drop_pct")
+    if not isinstance(value, (int, float)):
+        raise ValueError(f"no ir_drop_pct under [limits] in {limit}")
+    return float(value)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", nargs=3, metavar=("NAME", "REPORT", "LIMIT"), required=True)
@@ -35,14 +48,16 @@ def main():
     for name, path, limit in args.level:
         try:
             value = drop(path)
+            bound = share(limit)
         except (OSError, ValueError) as error:
             report.line(f"ir drop {name}", False, str(error))
             continue
         drops.append(value)
-        report.line(f"ir drop {name}", value <= float(limit), f"{value:.2f}%, limit {float(limit):g}%")
+        report.line(f"ir drop {name}", value <= bound,
+                    f"{value:.4f}%, limit {bound:g}%, {bound - value:.4f} points in hand")
     if len(drops) == len(args.level):
         total = sum(drops)
-        report.line("ir drop sum", total <= args.total, f"{total:.2f}%, limit {args.total:g}%")
+        report.line("ir drop sum", total <= args.total, f"{total:.4f}%, limit {args.total:g}%")
     else:
         report.line("ir drop sum", False, "a level has no figure")
     return 1 if report.failures else 0

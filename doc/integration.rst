@@ -151,8 +151,8 @@ Power and static drop
 
 The slice draws 37.9 mW at the workload (release run, estimate). Of this,
 the analysis of static drop takes 3 mW for each 256x64 macro and 5 mW for each
-256x128 macro, 19 mW in all. The 3% drop limit is shared out as 1.0% inside
-the slice and 2.0% in the top, because their drops add. The slice drops 0.40%
+256x128 macro, 19 mW in all. The 3% drop limit is shared out as 0.5% inside
+the slice and 2.5% in the top, because their drops add. The slice drops 0.40%
 (release run).
 
 

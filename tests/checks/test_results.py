@@ -41,10 +41,22 @@ class ResultScripts(unittest.TestCase):
         self.assertFails(run("vt_share.py", "--level", "spmv_slice", "build/none/final.v"), "missing")
 
     def test_ir_drop_over_share(self):
-        slice_report = self.path("slice.json", json.dumps({"figures": {"ir_drop_pct": 1.2}, "not_run": []}))
+        slice_report = self.path("slice.json", json.dumps({"figures": {"ir_drop_pct": 0.6}, "not_run": []}))
         top_report = self.path("top.json", json.dumps({"figures": {"ir_drop_pct": 1.5}, "not_run": []}))
-        self.assertFails(run("ir_split.py", "--level", "spmv_slice", slice_report, "1.0", "--level", "spmv_engine",
-                             top_report, "2.0", "--total", "3.0"), "1.20%")
+        self.assertFails(run("ir_split.py", "--level", "spmv_slice", slice_report, "signoff/spmv_slice.limits.toml",
+                             "--level", "spmv_engine", top_report, "signoff/spmv_engine.limits.toml", "--total", "3.0"),
+                         "0.6000%")
+
+    def test_ir_drop_sum_over_total(self):
+        slice_report = self.path("slice.json", json.dumps({"figures": {"ir_drop_pct": 0.45}, "not_run": []}))
+        top_report = self.path("top.json", json.dumps({"figures": {"ir_drop_pct": 2.6}, "not_run": []}))
+        self.assertFails(run("ir_split.py", "--level", "spmv_slice", slice_report, "0.5", "--level", "spmv_engine",
+                             top_report, "3.0", "--total", "3.0"), "3.0500%")
+
+    def test_ir_drop_limits_without_share(self):
+        report = self.path("top.json", json.dumps({"figures": {"ir_drop_pct": 1.0}, "not_run": []}))
+        limits = self.path("top.limits.toml", "kind = \"block\"\n[limits]\ncells = 100\n")
+        self.assertFails(run("ir_split.py", "--level", "spmv_engine", report, limits, "--total", "3.0"), "no ir_drop_pct")
 
     def test_ir_drop_not_run(self):
         report = self.path("top.json", json.dumps({"figures": {}, "not_run": ["ir"]}))
