@@ -109,9 +109,11 @@ $(eval $(call stage_inputs,$(SLICE_DIR)/routed_picture,$(SLICE_DIR)/final.def fl
 $(SLICE_DIR)/reports/spmv_slice_routed.png: $(SLICE_DIR)/routed_picture.sum
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/slice/picture.tcl > $(SLICE_LOGS)/routed_picture.log 2>&1 \
 		|| { tail -30 $(SLICE_LOGS)/routed_picture.log; exit 1; }
-$(eval $(call stage_inputs,$(SLICE_DIR)/views,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef flow/slice/views.tcl flow/slice/abstract.py $(COMMON_TCL) $(SLICE_SDC)))
+$(eval $(call stage_inputs,$(SLICE_DIR)/views,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def flow/slice/view_parasitics.tcl flow/slice/views.tcl flow/slice/abstract.py $(COMMON_TCL) $(SLICE_SDC)))
 $(SLICE_DIR)/views/spmv_slice.lef: $(SLICE_DIR)/views.sum
 	mkdir -p $(@D)
+	openroad -threads $(THREADS) -no_splash -exit flow/slice/view_parasitics.tcl \
+		> $(SLICE_LOGS)/view_parasitics.log 2>&1 || { tail -30 $(SLICE_LOGS)/view_parasitics.log; exit 1; }
 	for corner in SS TT FF; do \
 		$(call run_layout,flow/slice/views.tcl,$(SLICE_LOGS)/views_$$corner.log,FLOW_CORNER=$$corner) || exit 1; \
 	done

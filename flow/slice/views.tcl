@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc constraints/spmv_slice.func.sdc
 source flow/common/layout_setup.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_RESULTS)/final.spef
+read_spef $::env(FLOW_RESULTS)/views/spmv_slice.spef
 set views $::env(FLOW_RESULTS)/views
 write_timing_model -library_name spmv_slice_$corner $views/spmv_slice_$corner.lib
 
