@@ -930,8 +930,24 @@ Timing budgets
 Top ports
 ---------
 
-Budgets are taken against the mean clock arrival at the port registers, in
-the func and mbist modes.
+Budgets are taken in the func and mbist modes against one clock reference,
+the mean clock arrival at the top level's own registers at each corner. Every
+stream and APB port path starts or ends at a register of the strip, and the
+tile network exchanges data with those registers only, so it budgets its side
+of each port against the clock as it reaches them. The strip's tree holds the
+registers on port paths close to that mean. The slices' registers never see a
+port, and their clock arrives about 57 ps later at FF (release 1.0), so a mean
+over every register of the engine would move the budget of ports that they
+do not touch. The reference is named by the register clock pin nearest that
+mean at every corner, which is the form in which the hand-off constraints give
+it.
+
+Output hold is checked with a minimum output delay of 0. The stream outputs
+keep at least 5 ps of hold slack at FF whether the clock is read as the mean
+over the top's own registers, over the registers on stream port paths, or over
+every register of the engine, so that a tile network which takes either of the
+other two readings still holds. The few picoseconds of delay that this adds
+cost nothing of the outputs' 555 ps budget.
 
 .. list-table::
    :header-rows: 1
