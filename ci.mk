@@ -67,9 +67,13 @@ signoff: signoff-top
 	$(MAKE) own-checks
 
 # release bars on both levels, after make signoff and make handoff; nothing may be open
+# the top's run reads the slice's verdict from make signoff, so with make -j2 the two levels run side by side
 RELEASE_DIR := build/release
-release:
-	$(SIGNOFF) run signoff/spmv_slice.toml -j $(SIGNOFF_CORES) --release --out $(RELEASE_DIR)/spmv_slice
-	$(SIGNOFF) run signoff/spmv_engine.toml -j $(SIGNOFF_CORES) --release --out $(RELEASE_DIR)/spmv_engine
+RELEASE_CORES ?= $(SIGNOFF_CORES)
+release-slice:
+	$(SIGNOFF) run signoff/spmv_slice.toml -j $(RELEASE_CORES) --release --out $(RELEASE_DIR)/spmv_slice
+release-top:
+	$(SIGNOFF) run signoff/spmv_engine.toml -j $(RELEASE_CORES) --release --out $(RELEASE_DIR)/spmv_engine
+release: release-slice release-top
 
-.PHONY: signoff signoff-slice signoff-top release
+.PHONY: signoff signoff-slice signoff-top release release-slice release-top
