@@ -64,6 +64,14 @@ foreach mode {mbist func} {
   repair_timing -setup
 }
 free_test_inputs
+
+# stream outputs
+# the port budgets count from the mean clock arrival at the top's own registers, and a reading against the
+# mean over every register, the slices' included, sits 57 ps later at FF; the stream outputs are held to
+# that spread and some picoseconds more, which costs nothing of their 555 ps setup budget
+set stream_output_hold 60
+set stream_outputs [get_ports -filter "direction == output" {m_axis_* s_axis_tready}]
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$stream_output_hold}] $stream_outputs
 repair_timing -hold -hold_margin $eco_hold_margin
 read_mode shift
 repair_timing -hold -hold_margin $eco_hold_margin
