@@ -70,6 +70,31 @@ check-sram-paths:
 	@python3 checks/timing_results.py sram --results $(SRAM_DIR)/func_SS.tsv > $(CHECKS_DIR)/sram_paths.txt; \
 		$(call show_result,$(CHECKS_DIR)/sram_paths.txt)
 
+# the slice's timing views against flat timing, port group by port group, for one slice copy in each row;
+# both sessions read sign-off's parasitics, and the eight run side by side. The scan ports are compared in
+# shift mode alone, because in the functional modes the flat netlist carries the held scan enable into every
+# scan flop, which the view cannot see
+VIEW_DIR := $(CHECKS_DIR)/view_agreement
+VIEW_SLICES := u_slice0 u_slice4
+VIEW_GROUPS_func := ld_* job_* res_* bist_* test_mode rst_n
+VIEW_GROUPS_shift := scan_*
+CHECK_PARASITICS ?= build/signoff
+view_session = CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULTS=$(VIEW_DIR)/$(1)_$(2)_$(3).tsv \
+	CHECK_LIBS="$(call check_libs,$(3)) $(if $(filter view,$(1)),$(SLICE_DIR)/views/spmv_slice_$(3).lib)" \
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+	TOP_SPEF=$(CHECK_PARASITICS)/spmv_engine/parasitics/$(3).spef SLICE_SPEF=$(CHECK_PARASITICS)/spmv_slice/parasitics/$(3).spef \
+	CHECK_GROUPS="$(VIEW_GROUPS_$(2))" CHECK_SLICES="$(VIEW_SLICES)"
+
+check-view-agreement: THREADS := 2
+check-view-agreement:
+	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	@$(foreach view,view flat,$(foreach mode,func shift,$(foreach corner,SS FF,\
+		($(call run_layout,checks/slice_ports.tcl,$(VIEW_DIR)/$(view)_$(mode)_$(corner).log,$(call view_session,$(view),$(mode),$(corner)))) \
+		> /dev/null 2>&1 &))) wait
+	@python3 checks/view_agreement.py $(foreach mode,func shift,$(foreach corner,SS FF,--session $(mode) $(corner) \
+		$(VIEW_DIR)/view_$(mode)_$(corner).tsv $(VIEW_DIR)/flat_$(mode)_$(corner).tsv)) > $(CHECKS_DIR)/view_agreement.txt; \
+		$(call show_result,$(CHECKS_DIR)/view_agreement.txt)
+
 # SLVT share of each level's own cells
 check-vt-share:
 	@mkdir -p $(CHECKS_DIR)
@@ -139,7 +164,7 @@ check-ir-split:
 		--level spmv_engine $(IR_TOP_REPORT) signoff/spmv_engine.limits.toml --total 3.0 \
 		> $(CHECKS_DIR)/ir_split.txt; $(call show_result,$(CHECKS_DIR)/ir_split.txt)
 
-OWN_CHECKS := check-flat-timing check-sram-paths check-vt-share check-routed-layout check-bist-cycles \
+OWN_CHECKS := check-flat-timing check-view-agreement check-sram-paths check-vt-share check-routed-layout check-bist-cycles \
 	check-scan-shift check-four-state check-ir-split
 
 # every target above, run to the end even where one fails
@@ -148,7 +173,7 @@ own-checks:
 		cat $(foreach target,$(OWN_CHECKS),$(CHECKS_DIR)/$(subst -,_,$(target:check-%=%)).txt) \
 		> $(CHECKS_DIR)/own_checks.txt || status=1; exit $$status
 
-.PHONY: check-flat-timing check-sram-paths check-vt-share check-routed-layout check-bist-cycles check-scan-shift \
+.PHONY: check-flat-timing check-view-agreement check-sram-paths check-vt-share check-routed-layout check-bist-cycles check-scan-shift \
 	check-four-state check-ir-split own-checks
 
 # each script fails on a bad input: generated results, then perturbed runs on the current builds

@@ -62,6 +62,24 @@ class ResultScripts(unittest.TestCase):
         report = self.path("top.json", json.dumps({"figures": {}, "not_run": ["ir"]}))
         self.assertFails(run("ir_split.py", "--level", "spmv_engine", report, "2.0", "--total", "3.0"), "did not run")
 
+    def ports(self, name, corner, slack, extra=""):
+        return self.path(name, f"session\tx\tfunc\t{corner}\nslack\tu_slice0\tres_*\toutput\t{slack}\ta -> b\n{extra}done\n")
+
+    def test_view_faster_than_flat(self):
+        view = self.ports("view.tsv", "SS", "25.50")
+        flat = self.ports("flat.tsv", "SS", "20.00")
+        self.assertFails(run("view_agreement.py", "--session", "func", "SS", view, flat), "+5.50 ps")
+
+    def test_view_agreement_group_in_one_session(self):
+        view = self.ports("view.tsv", "FF", "10.00", "slack\tu_slice4\tld_*\tinput\t12.00\ta -> b\n")
+        flat = self.ports("flat.tsv", "FF", "11.00")
+        self.assertFails(run("view_agreement.py", "--session", "func", "FF", view, flat), "one session only")
+
+    def test_view_agreement_session_stopped(self):
+        view = self.path("view.tsv", "session\tview\tfunc\tSS\n")
+        flat = self.ports("flat.tsv", "SS", "11.00")
+        self.assertFails(run("view_agreement.py", "--session", "func", "SS", view, flat), "stopped early")
+
     def test_bist_cycles_above_bound(self):
         log = self.path("bist.log", "FIGURE bist_cycles 16001\nBENCH PASS\n")
         self.assertFails(run("bist_cycles.py", "--log", log), "16001")

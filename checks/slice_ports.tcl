@@ -1,0 +1,59 @@
+set corner $::env(CHECK_CORNER)
+set results [open $::env(CHECK_RESULTS) w]
+
+proc result {args} {
+  puts $::results [join $args \t]
+  flush $::results
+}
+
+# the top with the slices as their timing views, or flat with every slice's netlist
+foreach library $::env(CHECK_LIBS) {
+  read_liberty $library
+}
+if {$::env(CHECK_VIEW) eq "view"} {
+  read_verilog $::env(TOP_NETLIST)
+  link_design spmv_engine
+  read_spef $::env(TOP_SPEF)
+} else {
+  read_verilog $::env(SLICE_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design spmv_engine
+  read_spef $::env(TOP_SPEF)
+  foreach slice [get_cells -filter "ref_name == spmv_slice" u_slice*] {
+    read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+  }
+}
+set ::clock_tree_built 1
+read_sdc constraints/spmv_engine.$::env(CHECK_MODE).sdc
+set_propagated_clock [all_clocks]
+result session $::env(CHECK_VIEW) $::env(CHECK_MODE) $corner
+
+# worst slack through each port group of the chosen slice copies
+set side [expr {$corner eq "SS" ? "max" : "min"}]
+set groups $::env(CHECK_GROUPS)
+foreach slice $::env(CHECK_SLICES) {
+  foreach pattern $groups {
+    foreach direction {input output} {
+      set pins [get_pins -quiet -filter "direction == $direction" $slice/$pattern]
+      if {![llength $pins]} {
+        continue
+      }
+      set worst ""
+      set where ""
+      foreach path [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set where "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+        }
+      }
+      if {$worst eq ""} {
+        result unconstrained $slice $pattern $direction
+      } else {
+        result slack $slice $pattern $direction [format %.2f $worst] $where
+      }
+    }
+  }
+}
+result done
+close $results

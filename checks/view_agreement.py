@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+from floorplan_targets import Report
+from timing_results import ResultError, read_results
+
+# the view may read a slice port group at most this much better than flat timing does
+TOLERANCE = 3.0
+
+
+def slacks(path, mode, corner):
+    entries = read_results(path)
+    session = entries.get("session", [[]])[0]
+    if session[-2:] != [mode, corner]:
+        raise ResultError(f"{path} is not a session of {mode} at {corner}")
+    found = {}
+    for fields in entries.get("slack", []):
+        if len(fields) < 4:
+            raise ResultError(f"{path}: short line {fields}")
+        slice_name, group, direction, value = fields[:4]
+        found[(slice_name, group, direction)] = (float(value), fields[4] if len(fields) > 4 else "")
+    for fields in entries.get("unconstrained", []):
+        found[tuple(fields[:3])] = None
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--session", action="append", nargs=4, metavar=("MODE", "CORNER", "VIEW", "FLAT"),
+                        required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    print(f"{'mode':<6} {'corner':<6} {'slice':<9} {'group':<10} {'dir':<6} {'view ps':>9} {'flat ps':>9} {'view-flat':>9}")
+    for mode, corner, view_path, flat_path in args.session:
+        name = f"views {mode} {corner}"
+        try:
+            view = slacks(view_path, mode, corner)
+            flat = slacks(flat_path, mode, corner)
+        except (OSError, ResultError) as error:
+            report.line(name, False, str(error))
+            continue
+        if not view:
+            report.line(name, False, f"no port group in {view_path}")
+            continue
+        worst = None
+        for key in sorted(set(view) | set(flat)):
+            if key not in view or key not in flat:
+                report.line(name, False, f"{' '.join(key)} is timed in one session only")
+                continue
+            if view[key] is None or flat[key] is None:
+                if view[key] is not flat[key]:
+                    report.line(name, False, f"{' '.join(key)} is unconstrained in one session only")
+                continue
+            difference = view[key][0] - flat[key][0]
+            print(f"{mode:<6} {corner:<6} {key[0]:<9} {key[1]:<10} {key[2]:<6} {view[key][0]:9.2f} {flat[key][0]:9.2f} "
+                  f"{difference:9.2f}")
+            if worst is None or difference > worst[0]:
+                worst = (difference, key)
+        if worst is not None:
+            report.line(name, worst[0] <= TOLERANCE,
+                        f"view at most {worst[0]:+.2f} ps against flat ({' '.join(worst[1])}), "
+                        f"tolerance {TOLERANCE:g} ps")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
