@@ -34,10 +34,12 @@ check-floorplan-top: $(PLACED_TOP_DEF)
 # sign-off targets that the sign-off command does not measure, on the final files of both levels
 CHECK_SLICE_NETLIST ?= build/flow/spmv_slice/final.v
 CHECK_SLICE_DEF ?= build/flow/spmv_slice/final.def
-CHECK_SLICE_SPEF ?= build/flow/spmv_slice/final.spef
 CHECK_TOP_NETLIST ?= build/flow/spmv_engine/final.v
 CHECK_TOP_DEF ?= build/flow/spmv_engine/final.def
-CHECK_TOP_SPEF ?= build/flow/spmv_engine/final.spef
+# parasitics as sign-off extracted them, by level and corner, which the hand-off carries too; the router's
+# own extraction reads the wires some 8% heavier
+CHECK_PARASITICS ?= build/signoff
+check_spef = $(CHECK_PARASITICS)/$(1)/parasitics/$(2).spef
 CHECK_MODES ?= func mbist shift
 CHECK_EXTRA_SDC ?=
 check_libs = $(LIBS_$(1)) $(CLOCK_LIBS_$(1)) $(MACRO_LIBS)
@@ -46,8 +48,8 @@ show_result = status=$$?; cat $(1); exit $$status
 # flat timing of the top with every slice copy, one session per mode and corner
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 flat_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(FLAT_DIR)/$(1)_$(2).tsv CHECK_LIBS="$(call check_libs,$(2))" \
-	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
-	SLICE_SPEF=$(CHECK_SLICE_SPEF) CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC)
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(call check_spef,spmv_engine,$(2)) \
+	SLICE_SPEF=$(call check_spef,spmv_slice,$(2)) CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC)
 
 check-flat-timing: THREADS := 4
 check-flat-timing:
@@ -65,7 +67,7 @@ check-sram-paths: THREADS := 4
 check-sram-paths:
 	@rm -rf $(SRAM_DIR) && mkdir -p $(SRAM_DIR)
 	@($(call run_layout,checks/sram_paths.tcl,$(SRAM_DIR)/func_SS.log,CHECK_RESULTS=$(SRAM_DIR)/func_SS.tsv \
-		CHECK_LIBS="$(call check_libs,SS)" SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+		CHECK_LIBS="$(call check_libs,SS)" SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(call check_spef,spmv_slice,SS) \
 		CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC))) > /dev/null 2>&1 || true
 	@python3 checks/timing_results.py sram --results $(SRAM_DIR)/func_SS.tsv > $(CHECKS_DIR)/sram_paths.txt; \
 		$(call show_result,$(CHECKS_DIR)/sram_paths.txt)
@@ -78,11 +80,10 @@ VIEW_DIR := $(CHECKS_DIR)/view_agreement
 VIEW_SLICES := u_slice0 u_slice4
 VIEW_GROUPS_func := ld_* job_* res_* bist_* test_mode rst_n
 VIEW_GROUPS_shift := scan_*
-CHECK_PARASITICS ?= build/signoff
 view_session = CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULTS=$(VIEW_DIR)/$(1)_$(2)_$(3).tsv \
 	CHECK_LIBS="$(call check_libs,$(3)) $(if $(filter view,$(1)),$(SLICE_DIR)/views/spmv_slice_$(3).lib)" \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
-	TOP_SPEF=$(CHECK_PARASITICS)/spmv_engine/parasitics/$(3).spef SLICE_SPEF=$(CHECK_PARASITICS)/spmv_slice/parasitics/$(3).spef \
+	TOP_SPEF=$(call check_spef,spmv_engine,$(3)) SLICE_SPEF=$(call check_spef,spmv_slice,$(3)) \
 	CHECK_GROUPS="$(VIEW_GROUPS_$(2))" CHECK_SLICES="$(VIEW_SLICES)"
 
 check-view-agreement: THREADS := 2
