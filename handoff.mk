@@ -4,6 +4,48 @@ HANDOFF_SLICE_RUN ?= build/signoff/spmv_slice
 HANDOFF_TOP_RUN ?= build/signoff/spmv_engine
 HANDOFF_LEFS = $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) $(SLICE_DIR)/views/spmv_slice.lef
 HANDOFF_BIST_FIGURE ?= --report $(HANDOFF_TOP_RUN)/report.json
+HANDOFF_MODES := func mbist shift
+HANDOFF_LEVELS := spmv_slice spmv_engine
+
+# run-time copies of the sequential libraries, with the clock gates' clock arc unconditional
+# OpenSTA passes no edge through an ICG whose ENA or SE is held at 1, so in scan shift the gated registers
+# would have no clock and drop out of the clock reference; the sign-off times them, and so do these copies
+TIMING_LIB_DIR := build/liberty
+timing_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(TIMING_LIB_DIR)/$(notdir $(lib)),$(lib)))
+TIMING_LIBS := $(filter $(TIMING_LIB_DIR)/%,$(call timing_libs,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF)))
+
+$(TIMING_LIBS): $(TIMING_LIB_DIR)/%: $(LIB_DIR)/%
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational/ { arc = 1; print; next } arc && /when : "\(ENA\) \+ \(!ENA \* SE\)"/ { arc = 0; next } \
+		{ arc = 0; print }' \
+		$< > $@.new && mv $@.new $@
+
+# the constraints of one level, mode and corner with the clock reference resolved on its routed DEF and
+# the parasitics of that corner: level, mode, corner, output, DEF, SPEF, log
+# the layout tool lacks the timer's inner commands, with which the sign-off reads the parasitics and its
+# procedure finds the mean, so openroad resolves it as the sign-off does; the top reads the slice as a
+# block, by its abstract and the view of the corner
+constraint_libs = $(call timing_libs,$(LIBS_$(2))) $(CLOCK_LIBS_$(2)) $(MACRO_LIBS) $(if $(filter spmv_engine,$(1)),$(SLICE_DIR)/views/spmv_slice_$(2).lib)
+constraint_lefs = $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) $(if $(filter spmv_engine,$(1)),$(SLICE_DIR)/views/spmv_slice.lef)
+generate_constraints = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_OUTPUT=$(4) HANDOFF_DEF=$(strip $(5)) \
+	HANDOFF_SPEF=$(strip $(6)) HANDOFF_LIBS="$(call constraint_libs,$(1),$(3))" HANDOFF_LEFS="$(call constraint_lefs,$(1))" \
+	$(if $(filter spmv_engine,$(1)),HANDOFF_BLOCK_PINS='u_slice*/clk') \
+	openroad -no_splash -threads 1 -exit handoff/constraints.tcl > $(strip $(7)) 2>&1 || { tail -5 $(strip $(7)); exit 1; }
+
+# one file for each level, mode and corner, named LEVEL.MODE.CORNER.sdc
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/$(level)/constraints/$(level).$(mode).$(corner).sdc)))
+handoff_run = $(if $(filter spmv_engine,$(1)),$(HANDOFF_TOP_RUN),$(HANDOFF_SLICE_RUN))
+
+sdc_level = $(firstword $(subst /, ,$(1)))
+sdc_mode = $(word 2,$(subst ., ,$(notdir $(1))))
+sdc_corner = $(word 3,$(subst ., ,$(notdir $(1))))
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: handoff/constraints.tcl $(TIMING_LIBS)
+	@mkdir -p $(HANDOFF_DIR)/logs $(@D)
+	$(call generate_constraints,$(call sdc_level,$*),$(call sdc_mode,$*),$(call sdc_corner,$*),$@,\
+		$(FLOW_DIR)/$(call sdc_level,$*)/final.def,$(call handoff_run,$(call sdc_level,$*))/parasitics/$(call sdc_corner,$*).spef,\
+		$(HANDOFF_DIR)/logs/$(notdir $*).log)
 
 # one level: name, flow folder, sign-off run
 # the run must have judged exactly the routed DEF of the flow folder, so that nothing handed off comes
@@ -18,7 +60,7 @@ define handoff_level
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(3)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
-	cp constraints/$(1).*.sdc $(HANDOFF_DIR)/$(1)/constraints/
+	$(MAKE) --no-print-directory -j$(THREADS) $(filter $(HANDOFF_DIR)/$(1)/%,$(HANDOFF_SDC))
 	python3 handoff/run_summary.py --level $(1) --report $(3)/report.json --database $(2)/final.def \
 		>> $(HANDOFF_DIR)/runs.txt
 endef
@@ -34,6 +76,9 @@ handoff-views:
 		cp $(SLICE_DIR)/views/spmv_slice_$$corner.lib $(HANDOFF_DIR)/spmv_slice/ || exit 1; \
 	done
 	$(call handoff_level,spmv_engine,$(TOP_DIR),$(HANDOFF_TOP_RUN))
+	@{ echo "# clock references and the clock arrival at the slice pins in ps, as printed by handoff/constraints.tcl"; \
+		cat $(foreach file,$(HANDOFF_SDC),$(HANDOFF_DIR)/logs/$(notdir $(file:.sdc=.log))) | grep -E '^(reference|arrival)'; } \
+		> $(HANDOFF_DIR)/clock_reference.tsv
 	python3 handoff/scan_map.py --lef $(HANDOFF_LEFS) \
 		--slice-def $(HANDOFF_SLICE_RUN)/layout/final.def --slice-map $(HANDOFF_DIR)/spmv_slice/spmv_slice_scan_map.csv \
 		--engine-def $(HANDOFF_TOP_RUN)/layout/final.def --engine-map $(HANDOFF_DIR)/spmv_engine/spmv_engine_scan_map.csv \
@@ -43,6 +88,7 @@ handoff-views:
 		--output $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_map.csv > $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt \
 		|| { cat $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt; exit 1; }
 	@cat $(HANDOFF_DIR)/runs.txt $(HANDOFF_DIR)/scan_maps.txt $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt
+	$(MAKE) --no-print-directory check-handoff-constraints
 
 # the map scripts on planted faults: a missing collar, crossed fail pins, broken and mixed chains;
 # then the BIST map on the handed-off netlists, as built and with one collar taken out
@@ -54,3 +100,26 @@ test-handoff-builds:
 		python3 -m unittest discover -s tests/checks -p 'test_handoff_builds.py' -v
 
 .PHONY: handoff handoff-views test-handoff test-handoff-builds
+
+# the hand-off constraints timed alone by plain sta on the handed-off netlist and parasitics, setup at SS
+# and hold at FF in every mode, against the figures of the sign-off run that judged the same database
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/timing
+HANDOFF_CHECK_LEVELS ?= $(HANDOFF_LEVELS)
+HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
+HANDOFF_CHECK_SDC_DIR ?=
+check_sdc_dir = $(or $(HANDOFF_CHECK_SDC_DIR),$(HANDOFF_DIR)/$(1)/constraints)
+check_libs_of = $(call timing_libs,$(LIBS_$(2))) $(CLOCK_LIBS_$(2)) $(MACRO_LIBS) $(if $(filter spmv_engine,$(1)),$(HANDOFF_DIR)/spmv_slice/spmv_slice_$(2).lib)
+timing_session = CHECK_LEVEL=$(1) CHECK_SIDE=$(3) CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(4).spef CHECK_SDC=$(call check_sdc_dir,$(1))/$(1).$(2).$(4).sdc \
+	CHECK_LIBS="$(call check_libs_of,$(1),$(4))" CHECK_RESULTS=$(HANDOFF_CHECK_DIR)/$(1).$(2).$(4).tsv \
+	sta -no_splash -no_init -threads $(THREADS) -exit handoff/timing_check.tcl > $(HANDOFF_CHECK_DIR)/$(1).$(2).$(4).log 2>&1
+
+check-handoff-constraints: $(TIMING_LIBS)
+	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_CHECK_MODES),\
+		$(call timing_session,$(level),$(mode),setup,SS) || true; $(call timing_session,$(level),$(mode),hold,FF) || true;))
+	@python3 handoff/compare_timing.py $(foreach level,$(HANDOFF_CHECK_LEVELS),--level $(level) $(call handoff_run,$(level))/report.json) \
+		--dir $(HANDOFF_CHECK_DIR) --modes $(HANDOFF_CHECK_MODES) > $(HANDOFF_CHECK_DIR)/summary.txt; \
+		status=$$?; cat $(HANDOFF_CHECK_DIR)/summary.txt; exit $$status
+
+.PHONY: check-handoff-constraints

@@ -1,4 +1,5 @@
 import csv
+import json
 import os
 import re
 import subprocess
@@ -267,6 +268,63 @@ class HandoffMaps(unittest.TestCase):
         arguments = ["--lef", self.lef, "--slice-def", self.path("broken.def", text),
                      "--slice-map", os.path.join(self.folder.name, "broken.csv")]
         self.assertFails(run("scan_map.py", *arguments), "leads to 0 scan stages")
+
+
+# the comparison of the hand-off constraints' own timing with the sign-off's figures
+class HandoffTiming(unittest.TestCase):
+    FIGURES = {"setup_slack_func_SS_ns": 0.017878, "hold_slack_func_FF_ns": 0.011386}
+
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.addCleanup(self.folder.cleanup)
+
+    def session(self, corner, text):
+        with open(os.path.join(self.folder.name, f"spmv_engine.func.{corner}.tsv"), "w") as file:
+            file.write("constraints\tspmv_engine.func.%s.sdc\n%s" % (corner, text))
+
+    def compare(self, figures=None):
+        report = os.path.join(self.folder.name, "report.json")
+        with open(report, "w") as file:
+            json.dump({"verdict": "OPEN", "figures": self.FIGURES if figures is None else figures}, file)
+        return run("compare_timing.py", "--level", "spmv_engine", report, "--dir", self.folder.name, "--modes", "func")
+
+    def assertFails(self, outcome, text):
+        status, output = outcome
+        self.assertNotEqual(status, 0, output)
+        self.assertIn("FAIL", output)
+        self.assertIn(text, output)
+
+    def test_within_a_picosecond(self):
+        self.session("SS", "setup\t17.95\ndone\n")
+        self.session("FF", "hold\t11.0\ndone\n")
+        status, output = self.compare()
+        self.assertEqual(status, 0, output)
+        self.assertIn("+0.07 ok", output)
+
+    def test_setup_apart(self):
+        self.session("SS", "setup\t-451.2\ndone\n")
+        self.session("FF", "hold\t11.4\ndone\n")
+        self.assertFails(self.compare(), "-469.08 FAIL")
+
+    def test_session_missing(self):
+        self.session("SS", "setup\t17.9\ndone\n")
+        self.assertFails(self.compare(), "no results in")
+
+    def test_constraints_reading_the_sign_off_environment(self):
+        self.session("SS", "setup\t17.9\ndone\n")
+        with open(os.path.join(self.folder.name, "spmv_engine.func.FF.tsv"), "w") as file:
+            file.write("refused\tspmv_engine.func.FF.sdc matches 'at_mean_arrival'\n")
+        self.assertFails(self.compare(), "refused")
+
+    def test_session_stopped(self):
+        self.session("SS", "setup\t17.9\n")
+        self.session("FF", "hold\t11.4\ndone\n")
+        self.assertFails(self.compare(), "stopped early")
+
+    def test_figure_missing_from_the_report(self):
+        self.session("SS", "setup\t17.9\ndone\n")
+        self.session("FF", "hold\t11.4\ndone\n")
+        self.assertFails(self.compare({"setup_slack_func_SS_ns": 0.017878}), "no figure hold_slack_func_FF_ns")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,60 @@
+set results [open $::env(CHECK_RESULTS) w]
+
+proc result {args} {
+  puts $::results [join $args \t]
+  flush $::results
+}
+
+foreach name {CHECK_NETLIST CHECK_SPEF CHECK_SDC} {
+  if {![file isfile $::env($name)]} {
+    result missing $::env($name)
+    exit 1
+  }
+}
+
+# the constraints must stand alone, so nothing of the sign-off environment may be read
+set file [open $::env(CHECK_SDC)]
+set text [read $file]
+close $file
+foreach pattern {{(^|\n)\s*source\s} at_mean_arrival mean_clock_arrival /opt/signoff} {
+  if {[regexp -- $pattern $text]} {
+    result refused "$::env(CHECK_SDC) matches '$pattern'"
+    exit 1
+  }
+}
+if {![regexp -- {-reference_pin} $text]} {
+  result refused "$::env(CHECK_SDC) has no reference pin"
+  exit 1
+}
+result constraints $::env(CHECK_SDC)
+
+# libraries, netlist and constraints
+foreach library $::env(CHECK_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(CHECK_LEVEL)
+read_sdc $::env(CHECK_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+
+# analysis as the sign-off sets it
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_spef $::env(CHECK_SPEF)
+
+# worst slack of the corner's check
+if {$::env(CHECK_SIDE) eq "setup"} {
+  result setup [worst_slack -max]
+  report_checks -path_delay max -format full_clock_expanded -digits 2
+} else {
+  result hold [worst_slack -min]
+  report_checks -path_delay min -format full_clock_expanded -digits 2
+}
+
+result done
+close $results
