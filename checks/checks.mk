@@ -46,14 +46,25 @@ check_libs = $(LIBS_$(1)) $(CLOCK_LIBS_$(1)) $(MACRO_LIBS)
 show_result = status=$$?; cat $(1); exit $$status
 
 # flat timing of the top with every slice copy, one session per mode and corner
+# the port budgets count from the top's own reference pin, resolved on its routed layout and the sign-off's
+# parasitics as for the hand-off, because the slices' later registers never see a port
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
-flat_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(FLAT_DIR)/$(1)_$(2).tsv CHECK_LIBS="$(call check_libs,$(2))" \
+FLAT_REFERENCE_DEF ?= $(CHECK_TOP_DEF)
+FLAT_SDC := $(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,$(FLAT_DIR)/constraints/spmv_engine.$(mode).$(corner).sdc))
+flat_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(FLAT_DIR)/$(1)_$(2).tsv CHECK_LIBS="$(call timing_libs,$(call check_libs,$(2)))" \
+	CHECK_SDC=$(FLAT_DIR)/constraints/spmv_engine.$(1).$(2).sdc \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(call check_spef,spmv_engine,$(2)) \
 	SLICE_SPEF=$(call check_spef,spmv_slice,$(2)) CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC)
+
+$(FLAT_SDC): $(FLAT_DIR)/constraints/%.sdc: handoff/constraints.tcl
+	@mkdir -p $(@D)
+	@$(call generate_constraints,spmv_engine,$(call sdc_mode,$*),$(call sdc_corner,$*),$@,$(FLAT_REFERENCE_DEF),\
+		$(call check_spef,spmv_engine,$(call sdc_corner,$*)),$(@:.sdc=.log))
 
 check-flat-timing: THREADS := 4
 check-flat-timing:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -j$(THREADS) $(TIMING_LIBS) $(FLAT_SDC) > $(FLAT_DIR)/constraints.log 2>&1 || true
 	@$(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,\
 		($(call run_layout,checks/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log,$(call flat_session,$(mode),$(corner)))) \
 		> /dev/null 2>&1 || true;))

@@ -8,7 +8,7 @@ proc result {args} {
 }
 
 # a missing top SPEF still lets the session report, but the result fails
-foreach name {TOP_NETLIST SLICE_NETLIST SLICE_SPEF TOP_SPEF} {
+foreach name {TOP_NETLIST SLICE_NETLIST SLICE_SPEF TOP_SPEF CHECK_SDC} {
   if {![file exists $::env($name)]} {
     result missing $::env($name)
     if {$name ne "TOP_SPEF"} {
@@ -40,9 +40,9 @@ foreach slice $slices {
 }
 result spef_slices [llength $slices]
 
-# constraints of the mode, after the tree
-set ::clock_tree_built 1
-read_sdc constraints/spmv_engine.$mode.sdc
+# constraints of the mode and corner, with the top's own clock reference
+read_sdc $::env(CHECK_SDC)
+result constraints $::env(CHECK_SDC)
 if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CHECK_EXTRA_SDC)
 }
@@ -59,6 +59,80 @@ if {$corner eq "SS"} {
   with_output_to_variable path { report_checks -path_delay min -format end -group_path_count 5 }
 }
 puts $path
+
+# hold of the stream outputs under three readings of the clock reference: the mean arrival over every
+# register of the flat design, over the top's own registers, and over the port registers; the session
+# times them against the top's reference pin, and moving the reference later by d lowers hold by d
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+if {$corner eq "FF"} {
+  set file [open $::env(CHECK_SDC)]
+  set text [read $file]
+  close $file
+  if {[regexp -- {-clock clk -reference_pin \[get_pins \{([^\}]+)\}\]} $text -> reference_name]} {
+    set reference [arrival [get_pins $reference_name]]
+    result reference $reference_name $reference
+  }
+
+  # port registers, with a path to or from a stream port
+  set port_cells {}
+  set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
+  set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
+  foreach cell [concat [get_fanout -from $stream_inputs -endpoints_only -only_cells -flat] \
+      [get_fanin -to $stream_outputs -startpoints_only -only_cells -flat]] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+
+  set readings {all {} top {} port {}}
+  set unclocked 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    set time [arrival $pin]
+    if {$time eq ""} {
+      incr unclocked
+      continue
+    }
+    set name [get_full_name $cell]
+    dict lappend readings all $time
+    if {![string match u_slice*/* $name]} {
+      dict lappend readings top $time
+    }
+    if {[dict exists $port_cells $name]} {
+      dict lappend readings port $time
+    }
+  }
+  result unclocked_registers $unclocked
+  dict for {reading times} $readings {
+    if {[llength $times]} {
+      result reading $reading [mean $times] [llength $times]
+    }
+  }
+
+  # worst hold of the stream outputs as timed
+  set worst ""
+  foreach port $stream_outputs {
+    set slack [get_property $port slack_min]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+      set worst_port [get_full_name $port]
+    }
+  }
+  if {$worst ne ""} {
+    result output_hold $worst $worst_port [llength $stream_outputs]
+  }
+}
 
 # clock arrival at every flop of clk from the corner pin, with the late derate
 # skew is taken as the spread of these late arrivals, so the derate does not count twice against it

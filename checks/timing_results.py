@@ -8,6 +8,8 @@ from floorplan_targets import Report
 INSERTION_LIMIT = 595.0
 SKEW_LIMIT = 100.0
 SRAM_SLACK_LIMIT = 60.0
+STREAM_HOLD_MARGIN = 5.0
+READINGS = (("all", "every register"), ("top", "the top's own registers"), ("port", "the port registers"))
 SLICES = 8
 MACROS = 5
 
@@ -75,6 +77,36 @@ def flat(args, report):
                 report.line(name, wns >= 0, f"WNS {wns:.1f} ps, TNS {tns:.1f} ps")
             except ResultError as error:
                 report.line(name, False, str(error))
+
+    # hold of the stream outputs at FF under each reading of the clock reference
+    for mode in args.modes:
+        path = os.path.join(args.dir, f"{mode}_FF.tsv")
+        try:
+            entries = read_results(path)
+            if "reference" not in entries:
+                raise ResultError(f"no clk reference pin in the constraints of {path}")
+            reference = float(entries["reference"][0][1])
+            if "output_hold" not in entries:
+                raise ResultError(f"no stream output hold in {path}")
+            timed, port = float(entries["output_hold"][0][0]), entries["output_hold"][0][1]
+            means = {fields[0]: (float(fields[1]), int(fields[2])) for fields in entries.get("reading", [])}
+            unclocked = int(number(entries, "unclocked_registers", path))
+            if unclocked:
+                raise ResultError(f"{unclocked} clk registers without a clock arrival in {path}")
+        except (ResultError, IndexError, ValueError) as error:
+            report.line(f"stream hold {mode} FF", False, str(error))
+            continue
+        for reading, label in READINGS:
+            name = f"stream hold {mode} {reading}"
+            if reading not in means:
+                report.line(name, False, f"no mean over {label} in {path}")
+                continue
+            mean, count = means[reading]
+            slack = timed - (mean - reference)
+            report.line(name, slack >= STREAM_HOLD_MARGIN,
+                        f"{slack:.1f} ps at {port}, mean over {label} ({count}) {mean:.1f} ps, "
+                        f"timed {timed:.1f} ps against the reference pin at {reference:.1f} ps, "
+                        f"margin {STREAM_HOLD_MARGIN:g} ps")
 
     # clock insertion and skew over every flop of both levels
     path = os.path.join(args.dir, "func_SS.tsv")

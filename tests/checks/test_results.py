@@ -113,6 +113,36 @@ class ResultScripts(unittest.TestCase):
         self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func"),
                          "110.0 ps")
 
+    def stream_hold(self, hold_lines):
+        common = "netlist\tfinal.v\nslices\t8\nspef_top\tfinal.spef\nspef_slices\t8\n"
+        self.path("func_SS.tsv", common + "setup_wns\t1.0\nsetup_tns\t0.0\nclock_sinks\t10\n"
+                  "insertion_max\t560.0\ta/CLK\ninsertion_min\t500.0\tb/CLK\ndone\n")
+        self.path("func_FF.tsv", common + "hold_wns\t3.0\nhold_tns\t0.0\n" + hold_lines + "done\n")
+        return run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func")
+
+    def test_stream_hold_under_the_all_register_reading(self):
+        # the flat mean lies 57 ps after the top's reference pin, which leaves -3 ps
+        outcome = self.stream_hold("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t377.0\t46512\n"
+                                   "reading\ttop\t320.5\t14000\nreading\tport\t322.0\t900\n"
+                                   "output_hold\t54.0\tm_axis_tdata[3]\t133\n")
+        self.assertFails(outcome, "stream hold func all")
+        self.assertIn("-3.0 ps at m_axis_tdata[3]", outcome[1])
+        self.assertIn("PASS  stream hold func top", outcome[1])
+
+    def test_stream_hold_without_a_reading(self):
+        outcome = self.stream_hold("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t321.0\t46512\n"
+                                   "output_hold\t54.0\tm_axis_tdata[3]\t133\n")
+        self.assertFails(outcome, "no mean over the port registers")
+
+    def test_stream_hold_with_unclocked_registers(self):
+        outcome = self.stream_hold("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t2692\n"
+                                   "reading\tall\t321.0\t43820\nreading\ttop\t320.5\t4336\n"
+                                   "reading\tport\t322.0\t609\noutput_hold\t54.0\tm_axis_tdata[3]\t133\n")
+        self.assertFails(outcome, "2692 clk registers without a clock arrival")
+
+    def test_stream_hold_without_the_reference_pin(self):
+        self.assertFails(self.stream_hold("output_hold\t54.0\tm_axis_tdata[3]\t133\n"), "no clk reference pin")
+
     def test_sram_slack_under_margin(self):
         lines = "macros\t5\n"
         for name in ("desc", "val0", "val1", "xbuf0", "xbuf1"):
