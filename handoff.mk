@@ -43,7 +43,8 @@ sdc_corner = $(word 3,$(subst ., ,$(notdir $(1))))
 
 $(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: handoff/constraints.tcl $(TIMING_LIBS)
 	@mkdir -p $(HANDOFF_DIR)/logs $(@D)
-	$(call generate_constraints,$(call sdc_level,$*),$(call sdc_mode,$*),$(call sdc_corner,$*),$@,\
+	@echo "constraints $(notdir $@)"
+	@$(call generate_constraints,$(call sdc_level,$*),$(call sdc_mode,$*),$(call sdc_corner,$*),$@,\
 		$(FLOW_DIR)/$(call sdc_level,$*)/final.def,$(call handoff_run,$(call sdc_level,$*))/parasitics/$(call sdc_corner,$*).spef,\
 		$(HANDOFF_DIR)/logs/$(notdir $*).log)
 
