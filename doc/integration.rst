@@ -259,9 +259,15 @@ and summarised here.
 Port budgets
 ------------
 
-The tile network must meet these budgets. They are taken against the mean
-clock arrival at the engine's port registers, with a 0 ps minimum delay for
-hold.
+The tile network must meet these budgets. They count from the clock arrival
+at the engine's own registers, that is the mean clock arrival over the top
+level's own registers (the strip) at each corner, named by the register clock
+pin nearest that mean, as the top's sign-off resolves it with the slices read
+as blocks. Every stream and APB port path starts or ends at a strip register,
+the tile network exchanges data only with those registers, and the sign-off
+holds the port registers within 30 ps of that mean. The slices' registers
+never see a port, so their later clock arrival does not move the budget. The
+minimum delay is 0 ps for hold.
 
 .. list-table::
    :header-rows: 1
@@ -292,10 +298,100 @@ hold.
      -
      - bounded at 1,111 ps to the synchronizers
 
-The port constraints take the mean clock arrival from a procedure of the sign-off
-environment (``at_mean_arrival``). Outside it, the same reference is a
-``-reference_pin`` on the port registers' clock pins. Inputs are driven by a
+The reference pins and the means they stand for are the same in every mode.
+Arrivals are taken midway between early and late, with the 5% derates. The
+figures below come from the release 1.0 build (commit 83b6487), as the
+constraint generator prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 28 12
+
+   * - Corner
+     - clk reference pin
+     - Mean (ps)
+     - pclk reference pin
+     - Mean (ps)
+   * - SS
+     - u_collect.g_queue[0].u_fifo.entry_q[0][119]$_DFFE_PP_/CLK
+     - 469.0
+     - u_apb.g_status[15].u_sync.stage_q[1]$_DFF_P_/CLK
+     - 77.8
+   * - TT
+     - g_column[1].u_column.slice_job_first[2]$_DFF_P_/CLK
+     - 370.5
+     - u_apb.perf_rows_q[15]$_DFFE_PP_/CLK
+     - 60.8
+   * - FF
+     - u_collect.g_queue[0].u_fifo.entry_q[0][111]$_DFFE_PP_/CLK
+     - 320.2
+     - u_apb.bist_fail_q[14]$_DFFE_PP_/CLK
+     - 52.3
+
+The clock reaches each slice pin ahead of the strip's registers, and the
+slice's own tree then adds its insertion (a mean of 200.2 ps at SS, 154.8 ps
+at TT and 131.6 ps at FF over the slice's registers, release 1.0 build). The
+arrival at each slice's clk pin, read with the slice as a block, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pin, release 1.0 build
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - u_slice0/clk
+     - 293.2
+     - 239.6
+     - 213.0
+   * - u_slice1/clk
+     - 289.7
+     - 236.1
+     - 209.4
+   * - u_slice2/clk
+     - 275.5
+     - 229.1
+     - 206.7
+   * - u_slice3/clk
+     - 272.3
+     - 225.9
+     - 203.4
+   * - u_slice4/clk
+     - 281.5
+     - 231.0
+     - 206.2
+   * - u_slice5/clk
+     - 286.8
+     - 236.3
+     - 211.6
+   * - u_slice6/clk
+     - 272.9
+     - 226.5
+     - 204.2
+   * - u_slice7/clk
+     - 272.0
+     - 225.7
+     - 203.3
+
+The committed port constraints find the reference with a procedure of the
+sign-off environment (``at_mean_arrival``) while sign-off reads them. The
+hand-off constraints carry it resolved instead, as a ``-reference_pin`` on the
+pin of the table, in one file for each mode and corner, so that a timer
+outside that environment reads the same budgets. Inputs are driven by a
 BUFx4f_ASAP7_75t_R and outputs load 8 fF.
+
+Flat timing (the project's own check) times both levels flat against the
+same top reference pin, read off the top's routed layout. At FF in each mode
+it also gives the worst hold slack of the stream outputs (m_axis\_\* and
+s_axis_tready) under three readings of the reference: the mean over every
+register of the flat design, over the top's own registers, and over the port
+registers (those with a path to or from a stream port). Moving the reference
+later by d lowers an output's hold slack by d, so the readings follow from the
+timed slack and the three means. They keep the clock reconvergence credit of
+the timed pin, which lies in the collector's tree (30.3 ps at FF on the
+release 1.0 build, against 13.6 ps for a slice register). The check fails if
+any reading leaves less than 5 ps.
 
 Scan
 ----
@@ -421,8 +517,10 @@ names, for each level, the database, the sign-off run and its verdict.
      - slice parasitics for flat timing
      - sign-off run of the slice
    * - spmv_slice/constraints
-     - slice constraints by mode (func, mbist, shift)
-     - committed
+     - slice constraints by mode and corner (spmv_slice.MODE.CORNER.sdc),
+       with the slice's own reference pin
+     - constraint generator, from the routed DEF and the sign-off run's
+       parasitics
    * - spmv_slice/spmv_slice_scan_map.csv
      - the slice's 14 chains
      - scan map script, from the slice's routed DEF
@@ -436,8 +534,9 @@ names, for each level, the database, the sign-off run and its verdict.
      - engine parasitics, slices as cells
      - sign-off run of the engine
    * - spmv_engine/constraints
-     - engine constraints by mode
-     - committed
+     - engine constraints by mode and corner (spmv_engine.MODE.CORNER.sdc)
+     - constraint generator, from the routed DEF and the sign-off run's
+       parasitics
    * - spmv_engine/spmv_engine_scan_map.csv
      - all 126 chains with the slice each lies in
      - scan map script, from both routed DEFs
@@ -447,13 +546,33 @@ names, for each level, the database, the sign-off run and its verdict.
    * - spmv_engine/spmv_engine_bist_run.txt
      - the March C- run and its cycle count against the testbench's
      - BIST map script
+   * - clock_reference.tsv
+     - the reference pins and means of both levels and the clock arrival at
+       each slice pin, by mode and corner
+     - constraint generator
+   * - timing/summary.txt
+     - setup at SS and hold at FF of the hand-off constraints, timed alone,
+       against the sign-off run's figures
+     - hand-off timing check
 
 The SPEF of the three corners are one extraction, because the kit has one set
 of RC rules. The sign-off run writes them with its own via resistances, so
 they differ from the flow's own parasitics. Flat timing reads the engine's
-SPEF and each slice copy's with ``read_spef -path u_sliceN``. The mode
-constraints source the base and port files from a folder named constraints,
-and are read from the level's folder.
+SPEF and each slice copy's with ``read_spef -path u_sliceN``.
+
+Each constraint file stands alone, with the base and port constraints taken
+in and their comments kept, and reads no other file. The generator reads the routed DEF and the
+sign-off's parasitics of one corner in one session, as sign-off does, and
+stops on a layout without a clock tree or where it finds no reference pin. The
+hand-off timing check then reads the handed-off netlist, SPEF and constraints
+of each level in plain OpenSTA, with the cell and macro Liberty and, for the
+engine, the slice's view of the corner. It fails if setup at SS or hold at FF
+in any mode is missing or lies more than 1 ps from the sign-off run's figure.
+OpenSTA passes no clock edge through an ICG whose enable or test enable is
+held at 1, which in scan shift would leave the slice's gated registers
+unclocked. The generator, this check and flat timing therefore read the kit's
+sequential libraries from run-time copies in which the clock gate's arc has no
+condition, and a timer that reads the hand-off in scan shift needs the same.
 
 The BIST map script stops if a collar is missing from the slice netlist, if
 a fail flag does not compare its own macro's read data, if a macro has no
@@ -480,8 +599,14 @@ Estimated and unchecked items
   2.72%, within the 3% limit, but the split between the levels is not met.
 - Power in the memory BIST and scan shift modes has not been measured.
 - Flat timing across the hierarchy misses by 7.5 ps of setup at SS on the
-  result path from u_slice0 into the collector and by 2.8 ps of hold at FF on
-  five m_axis_tdata outputs (release run), where the top's own sign-off,
-  which times the slices through their views, reads +17.9 ps and +54.4 ps.
+  result path from u_slice0 into the collector (release run), where the
+  top's own sign-off, which times the slices through their views, reads
+  +17.9 ps. The release run timed the port budgets against the mean over
+  every register of the flat design and read 2.8 ps short of hold at FF on
+  five m_axis_tdata outputs. Timed against the top's own reference pin (flat
+  timing rerun on the release 1.0 build), hold at FF is +8.3 ps in every
+  mode, and the stream outputs keep 18.7 ps under the mean over every
+  register, 44.2 ps under the top's own registers and 43.0 ps under the port
+  registers.
 - The engine is not signed off on these items, which are listed with the
   sign-off configuration. The views are those of the release run.
