@@ -389,9 +389,10 @@ register of the flat design, over the top's own registers, and over the port
 registers (those with a path to or from a stream port). Moving the reference
 later by d lowers an output's hold slack by d, so the readings follow from the
 timed slack and the three means. They keep the clock reconvergence credit of
-the timed pin, which lies in the collector's tree (30.3 ps at FF on the
-release 1.0 build, against 13.6 ps for a slice register). The check fails if
-any reading leaves less than 5 ps.
+the timed pin, which lies in the collector's tree, so they read more slack
+than timing against a slice register near the same mean would give (16.7 ps
+more at FF in a session on the router's parasitics). The check fails if any
+reading leaves less than 5 ps.
 
 Scan
 ----
@@ -598,15 +599,15 @@ Estimated and unchecked items
   VSS (release run, section Power by mode). With the slice's 0.40% the sum is
   2.72%, within the 3% limit, but the split between the levels is not met.
 - Power in the memory BIST and scan shift modes has not been measured.
-- Flat timing across the hierarchy misses by 7.5 ps of setup at SS on the
-  result path from u_slice0 into the collector (release run), where the
-  top's own sign-off, which times the slices through their views, reads
-  +17.9 ps. The release run timed the port budgets against the mean over
-  every register of the flat design and read 2.8 ps short of hold at FF on
-  five m_axis_tdata outputs. Timed against the top's own reference pin (flat
-  timing rerun on the release 1.0 build), hold at FF is +8.3 ps in every
-  mode, and the stream outputs keep 18.7 ps under the mean over every
-  register, 44.2 ps under the top's own registers and 43.0 ps under the port
-  registers.
+- The release run's flat timing read the router's own parasitics and took
+  the port budgets from the mean over every register of the flat design. It
+  missed by 7.5 ps of setup at SS on the result path from u_slice0 into the
+  collector and by 2.8 ps of hold at FF on five m_axis_tdata outputs, where
+  the top's own sign-off, which times the slices through their views, reads
+  +17.9 ps and +54.4 ps. Rerun on the release 1.0 build with sign-off's
+  parasitics and the top's own reference pin, flat timing passes in every
+  mode, with +11.0 ps of setup at SS and +11.4 ps of hold at FF. The stream
+  outputs keep 20.6 ps of hold under the mean over every register, 42.5 ps
+  under the top's own registers and 41.6 ps under the port registers.
 - The engine is not signed off on these items, which are listed with the
   sign-off configuration. The views are those of the release run.
