@@ -64,7 +64,8 @@ $(FLAT_SDC): $(FLAT_DIR)/constraints/%.sdc: handoff/constraints.tcl
 check-flat-timing: THREADS := 4
 check-flat-timing:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	@$(MAKE) --no-print-directory -j$(THREADS) $(TIMING_LIBS) $(FLAT_SDC) > $(FLAT_DIR)/constraints.log 2>&1 || true
+	@{ $(MAKE) --no-print-directory -j$(THREADS) $(TIMING_LIBS) && $(MAKE) --no-print-directory -j$(THREADS) $(FLAT_SDC); } \
+		> $(FLAT_DIR)/constraints.log 2>&1 || true
 	@$(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,\
 		($(call run_layout,checks/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log,$(call flat_session,$(mode),$(corner)))) \
 		> /dev/null 2>&1 || true;))
