@@ -85,22 +85,27 @@ check-sram-paths:
 		$(call show_result,$(CHECKS_DIR)/sram_paths.txt)
 
 # the slice's timing views against flat timing, port group by port group, for one slice copy in each row;
-# both sessions read sign-off's parasitics, and the eight run side by side. The scan ports are compared in
-# shift mode alone, because in the functional modes the flat netlist carries the held scan enable into every
-# scan flop, which the view cannot see
+# both sessions read sign-off's parasitics and the flat check's constraints, whose port budgets count from
+# the top's own reference pin, and the eight run side by side. The scan ports are compared in shift mode
+# alone, because in the functional modes the flat netlist carries the held scan enable into every scan
+# flop, which the view cannot see
 VIEW_DIR := $(CHECKS_DIR)/view_agreement
 VIEW_SLICES := u_slice0 u_slice4
 VIEW_GROUPS_func := ld_* job_* res_* bist_* test_mode rst_n
 VIEW_GROUPS_shift := scan_*
+VIEW_SDC := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_DIR)/constraints/spmv_engine.$(mode).$(corner).sdc))
 view_session = CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULTS=$(VIEW_DIR)/$(1)_$(2)_$(3).tsv \
-	CHECK_LIBS="$(call check_libs,$(3)) $(if $(filter view,$(1)),$(SLICE_DIR)/views/spmv_slice_$(3).lib)" \
+	CHECK_LIBS="$(call timing_libs,$(call check_libs,$(3))) $(if $(filter view,$(1)),$(SLICE_DIR)/views/spmv_slice_$(3).lib)" \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
 	TOP_SPEF=$(call check_spef,spmv_engine,$(3)) SLICE_SPEF=$(call check_spef,spmv_slice,$(3)) \
+	CHECK_SDC=$(FLAT_DIR)/constraints/spmv_engine.$(2).$(3).sdc \
 	CHECK_GROUPS="$(VIEW_GROUPS_$(2))" CHECK_SLICES="$(VIEW_SLICES)"
 
 check-view-agreement: THREADS := 2
 check-view-agreement:
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	@{ $(MAKE) --no-print-directory -j4 $(TIMING_LIBS) && $(MAKE) --no-print-directory -j4 $(VIEW_SDC); } \
+		> $(VIEW_DIR)/constraints.log 2>&1 || true
 	@$(foreach view,view flat,$(foreach mode,func shift,$(foreach corner,SS FF,\
 		($(call run_layout,checks/slice_ports.tcl,$(VIEW_DIR)/$(view)_$(mode)_$(corner).log,$(call view_session,$(view),$(mode),$(corner)))) \
 		> /dev/null 2>&1 &))) wait

@@ -24,7 +24,7 @@ if {$::env(CHECK_VIEW) eq "view"} {
   }
 }
 set ::clock_tree_built 1
-read_sdc constraints/spmv_engine.$::env(CHECK_MODE).sdc
+read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 result session $::env(CHECK_VIEW) $::env(CHECK_MODE) $corner
 

@@ -936,9 +936,9 @@ stream and APB port path starts or ends at a register of the strip, and the
 tile network exchanges data with those registers only, so it budgets its side
 of each port against the clock as it reaches them. The strip's tree holds the
 registers on port paths close to that mean. The slices' registers never see a
-port, and their clock arrives about 57 ps later at FF (release 1.0), so a mean
-over every register of the engine would move the budget of ports that they
-do not touch. The reference is named by the register clock pin nearest that
+port, and with them the mean over every register of the engine sits 22 ps
+later at FF (342.1 against 320.2 ps on the release 1.0 build), which would
+move the budget of ports that they do not touch. The reference is named by the register clock pin nearest that
 mean at every corner, which is the form in which the hand-off constraints give
 it.
 
