@@ -88,7 +88,8 @@ set signal_layers M2-M7
 # scan
 set scan_chain_limit 400
 set scan_stripe_width 5.0
-set sync_first_stage {u_sync\.stage_q\[0\]}
+# first stages of the synchronizers u_sync, u_req_sync and u_ack_sync, which must not end a chain
+set sync_first_stage {_sync\.stage_q\[0\]}
 
 # clock tree
 # the trunk crosses the slices, where only M6 and M7 are open, and keeps to them in the channels too,
