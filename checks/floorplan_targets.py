@@ -444,14 +444,16 @@ def main():
 
     # scan
     try:
-        check_scan(design, cells, blocks, setting("scan_chain_limit", int), report)
+        # a level with synchronizers names the first stage, which must not end a chain
+        sync_first_stage = settings.get("sync_first_stage")
+        check_scan(design, cells, blocks, setting("scan_chain_limit", int), report, sync_first_stage)
     except (CheckError, KeyError) as error:
         report.line("scan", False, str(error))
 
     return 1 if report.failures else 0
 
 
-def check_scan(design, cells, blocks, chain_limit, report):
+def check_scan(design, cells, blocks, chain_limit, report, sync_first_stage=None):
     components = design["components"]
     nets = design["nets"]
     ports = design["ports"]
@@ -547,6 +549,8 @@ def check_scan(design, cells, blocks, chain_limit, report):
             problems.append(f"chain {index} ends at {end}")
         if len(members) > chain_limit:
             problems.append(f"chain {index} holds {len(members)} flops")
+        if sync_first_stage and members and re.search(sync_first_stage, members[-1].replace("\\", "")):
+            problems.append(f"chain {index} ends on the synchronizer stage {members[-1]}")
         if len(domains) > 1 or None in domains:
             problems.append(f"chain {index} has clocks {sorted(str(d) for d in domains)}")
         if through_block and (members or len(through_block) > 1):

@@ -80,6 +80,17 @@ class ResultScripts(unittest.TestCase):
         flat = self.ports("flat.tsv", "SS", "11.00")
         self.assertFails(run("view_agreement.py", "--session", "func", "SS", view, flat), "stopped early")
 
+    def test_drc_windows_without_report(self):
+        os.makedirs(os.path.join(self.folder.name, "run", "drc"))
+        self.assertFails(run("drc_windows.py", os.path.join(self.folder.name, "run")), "report.json")
+
+    def test_drc_windows_with_markers(self):
+        folder = os.path.join(self.folder.name, "run")
+        os.makedirs(os.path.join(folder, "drc"))
+        self.path("run/report.json", json.dumps({"checks": {"drc": {"status": "fail", "figures": {
+            "drc_violations": {"value": 3}}}}}))
+        self.assertFails(run("drc_windows.py", folder), "no windows")
+
     def test_bist_cycles_above_bound(self):
         log = self.path("bist.log", "FIGURE bist_cycles 16001\nBENCH PASS\n")
         self.assertFails(run("bist_cycles.py", "--log", log), "16001")
