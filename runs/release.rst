@@ -1,3 +1,6 @@
+Releases
+########
+
 Release 1.0
 ===========
 
@@ -134,6 +137,13 @@ against the slice views and the top's own mean arrival and so leaves no
 margin for either difference. The fix is a setup margin on the slice result
 paths and a hold margin on the stream outputs in the top's ECO stage, or a
 repair against flat timing. Neither was built in this release.
+
+The cause given above was found wrong after the release. The flat check read
+the router's own extraction of both levels, whose wires are some 8% heavier
+than sign-off's extraction, and took the port budgets against a slice
+register. On sign-off's parasitics the same path reads +23.4 ps flat, and the
+view is 5.5 ps pessimistic (run record "Flat timing against the slice's
+views").
 
 Figures
 -------
