@@ -89,6 +89,9 @@ set region_cells {
   column {{^g_column\[%d\]\.}}
 }
 set signal_layers M2-M7
+# percent of the slew limit kept in hand by electrical repair at placement, because routed test_mode
+# nets read slews some 15% above their estimate at sign-off
+set place_slew_margin 20
 
 # scan
 set scan_chain_limit 400
