@@ -162,3 +162,25 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 beyond stock (292 of 1,458 windows)
      - 4,152
      - release
+   * - top-queues-1
+     - 7e24422
+     - spmv_engine
+     - GDS after the ECO stage, sign-off timing: electrical fails (slew 0.342 ns on a test_mode net)
+     - +61.7 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 5,093 at the routing stage
+     - 0 router, deck not run
+     - 3,875 in the strip (31.4%)
+     - top_closure
+   * - top-queues-2
+     - d2b9182
+     - spmv_engine
+     - GDS after the ECO stage, sign-off timing: PARTIAL, every timing group passes
+     - +78.5 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 5,199 at the routing stage
+     - 0 router, deck not run
+     - 3,868 in the strip (31.3%)
+     - top_closure

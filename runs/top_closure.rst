@@ -510,3 +510,191 @@ against the 2.0% share: the abstract with the M5 straps alone (3.18%, 4.30%),
 split stacks at 0.11 um (estimate 2.00%, 2.16%, refused by the router's
 spacing rules) and this grid. With the slice's 0.40% the sum is 2.72%, within
 the 3% limit, but the top's share stays open.
+
+Result queues of column 0
+=========================
+
+The release run's worst setup path at the top, the same in func and mbist,
+runs from a result pin of u_slice0 into queue 0 of the collector::
+
+   PASS  slack        63 of 63 items passed
+           setup/func/SS 0.017878 ns, u_slice0/res_data[77] to u_collect.g_queue[0].u_fifo.entry_q[1][77]
+
+The worst 200 endpoints through the slices' result pins were read from the
+release's routed database with sign-off's SS parasitics, in func and in mbist,
+which agree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25
+
+   * - Start
+     - Worst setup (ps)
+     - Endpoints of the 200
+   * - u_slice0
+     - +17.9
+     - 81
+   * - u_slice4
+     - +140.1
+     - 24
+   * - u_slice1
+     - +159.5
+     - 8
+   * - u_slice2
+     - +197.5
+     - 19
+   * - u_slice7
+     - +206.8
+     - 11
+   * - u_slice3
+     - +212.2
+     - 57
+
+Diagnosis
+---------
+
+The result pins of slice 0 lie at x = 69 to 102 um on the lower edge of the
+strip, and those of slice 4 at the same x on the upper edge of the lower row.
+The collector spans x = 260.9 to 530.9 um of the strip's upper band, and the
+272 entry registers of every queue were spread over nearly all of it, those of
+queue 0 from x = 274.7 to 491.0 um (mean 377.2 um). The worst path leaves
+u_slice0 at 0.782 ns (clock pin at 0.313 ns and 0.469 ns to the pin in the
+view), and its seven repeaters (BUFx2 to BUFx5, 69 to 115 ps each) run along
+y = 243 um to an AO32 beside the register at x = 428 um. Its nets in the
+routed DEF lie in the strip, mostly on M6 (21 to 47 um each) with M7 jogs, so
+this path neither crosses the upper row nor passes over the grid's stacks on
+the slices. The lower row's buses, which do cross the upper row, were no worse
+than +140.1 ps.
+
+Placing the entries above their own column, in the column regions of the
+strip's lower band, was tried first. Placement read -118.9 ps (the release
+read +92.6 ps there) and the clock tree stage -604.8 ps, all into
+u_collect.arb_data_q. Synthesis builds the arbiter's ``head[grant]`` as a
+chain of OA331 cells that adds one queue a stage, so with the queues in four
+columns the chain crossed the strip several times. That build was stopped
+after the clock tree.
+
+Fix
+---
+
+The entries and write pointers of queues 0 and 4 take a region of their own at
+the west end of the collector, the first 20% of its width (x = 260.9 to 314.9
+um, 44% full after global placement). Their read pointers and fill counts stay
+in the collector with the arbiter, because m_axis_tready reaches them within
+the cycle through the pop logic (+88.7 ps at the release). The write
+pointer is set by the slice's res_valid alone, so it stays next to the entries
+that it enables. A second region for the queues of column 1 was tried as well.
+It moved the rest of the collector 108 um east of the result stream's
+handshake pins, and the clock tree stage read -47.6 ps at m_axis_tvalid, so it
+was dropped.
+
+The first routed build with this region (top-queues-1) read +61.7 ps of setup
+at sign-off and failed the slew limit on one net::
+
+   FAIL  electrical   16 of 19 items passed
+           fail slew/func/SS: 4 pins over; worst _15477_/A1 0.3424 ns (at most 0.32), _15569_/A1 0.335 ns (at most 0.32)
+
+The net is the output of an INVx1 on test_mode, which drove 80 um. Placement
+estimates leave out nets held by case analysis, and detailed placement made
+its estimate before it lifted the hold on scan_en and test_mode, so its
+electrical repair saw no wire on these nets, and no later stage frees
+test_mode. The stage now estimates again after lifting the hold, and repair
+keeps 20% of the slew limit in hand, because this net's routed slew read some
+15% above its estimate (297 ps).
+
+Figures after
+-------------
+
+Run top-queues-2 (commit d2b9182) was built from the release's synthesized
+netlist and slice views with ``make route-top THREADS=4`` and judged by
+``signoff run signoff/spmv_engine.toml --only timing -j 4``:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          30 of 30 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.078502 hold_slack_ns=0.0115 timed_endpoints=35420 exceptions=21 excepted_endpoints=4379 max_delays_ns=12.111 multicycles=17
+   SIGNOFF PARTIAL spmv_engine (not signed off): 8 passed
+
+The same commit rebuilt from the floorplan with three threads gave the
+same routed DEF (sha256 c035002cf4ffcd97).
+
+The worst setup path is now u_dispatch.input_data_q[32] into
+g_column[3].u_column.slice_job_count[0] at +78.5 ps, a load path that the
+change does not touch. Read as before, the worst of the paths through slice
+result pins is u_slice1/res_data[76] into queue 1 at +109.6 ps, and u_slice0's
+is +209.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release (83b6487)
+     - top-queues-2
+     - Limit
+   * - setup WNS, func / mbist / shift, SS, sign-off (ps)
+     - +17.9 / +17.9 / +147.6
+     - +78.5 / +78.5 / +147.9
+     - 0
+   * - worst setup through slice result pins, SS (ps)
+     - +17.9 (u_slice0)
+     - +109.6 (u_slice1)
+     -
+   * - hold WNS, FF, sign-off, every mode (ps)
+     - +11.4
+     - +11.5
+     - 0
+   * - setup / hold, func, flow after the ECO (ps)
+     - -8.4 / +9.6
+     - +56.2 / +11.4
+     - 0
+   * - global-route overflow, routing stage
+     - 948
+     - 5,199
+     -
+   * - router violations, routing and ECO
+     - 0
+     - 0
+     - 0
+   * - strip utilization, routed
+     - 30.4%
+     - 31.3%
+     -
+   * - static drop, VDD / VSS, flow estimate at TT
+     - 1.70% / 1.49%
+     - 1.76% / 1.72%
+     - 2.0% (top's share)
+
+The flow's estimate (``make ir-top``, the slices at 37.90 mW each) has its
+worst point in the strip for both builds, now at x = 367 um in the collector.
+It prices the top's cells at the constraints' default activity, 28.90 mW
+against 25.50 mW at the release.
+
+The global-route overflow grew more than fivefold, 4,234 of it horizontal in
+the strip at x = 280 to 400 um, where the release read 699. The detailed
+router cleared it in both stages, with no violation. The region at the west
+end of the collector packs the entries of two queues where the result buses
+of column 1 and the load buses of columns 2 and 3 already pass, and this is
+the first place to look if a later change leaves violations there.
+
+The grid is that of the release, and sign-off's drop at the top lies at the
+strap midpoints of u_slice4, which this change does not touch. The ir group
+was run on this build (``--only ir``), but its first run gave the slices no
+power. The build folder had been seeded with the release's files, whose slice
+GDS is older than the checkout's GDS merge script, so make streamed the slice
+GDS again from the same DEF, and no slice report held that GDS. That run read 0.527% on VDD and 0.512% on VSS, at a
+clock hub and a strip clock buffer, for the top's own cells alone, the same
+as the 0.53% and 0.51% that the release's grid read in that case (section
+"Static drop at the top"). With the release's slice GDS put back, the second
+run was stopped before its solver ended.
+
+Not run on this build: the drc and lvs groups of sign-off, the ir group with
+the slices' power, the flat timing check and the other checks of
+``checks/checks.mk``.
