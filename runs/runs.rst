@@ -163,7 +163,7 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 4,152
      - release
    * - top-queues-1
-     - 7e24422
+     - 7e24422 (d9cb771 rebased)
      - spmv_engine
      - GDS after the ECO stage, sign-off timing: electrical fails (slew 0.342 ns on a test_mode net)
      - +61.7 (sign-off)
@@ -174,7 +174,7 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 3,875 in the strip (31.4%)
      - top_closure
    * - top-queues-2
-     - d2b9182
+     - d2b9182 (475aded rebased)
      - spmv_engine
      - GDS after the ECO stage, sign-off timing: PARTIAL, every timing group passes
      - +78.5 (sign-off)

@@ -605,9 +605,12 @@ keeps 20% of the slew limit in hand, because this net's routed slew read some
 Figures after
 -------------
 
-Run top-queues-2 (commit d2b9182) was built from the release's synthesized
+Run top-queues-2 was built at commit d2b9182 from the release's synthesized
 netlist and slice views with ``make route-top THREADS=4`` and judged by
-``signoff run signoff/spmv_engine.toml --only timing -j 4``:
+``signoff run signoff/spmv_engine.toml --only timing -j 4``. The commit was
+then rebased as 475aded onto a main line that had meanwhile given the ECO
+stage a hold margin on the stream outputs and kept every synchronizer's first
+stage off the ends of the scan chains, and this run has neither:
 
 .. code-block:: text
 
