@@ -674,6 +674,10 @@ is +209.4 ps.
      - 1.70% / 1.49%
      - 1.76% / 1.72%
      - 2.0% (top's share)
+   * - static drop, VDD / VSS, sign-off, slices at 37.91 mW
+     - 2.20% / 2.32%
+     - 2.20% / 2.32%
+     - 2.0% (top's share)
 
 The flow's estimate (``make ir-top``, the slices at 37.90 mW each) has its
 worst point in the strip for both builds, now at x = 367 um in the collector.
@@ -687,17 +691,21 @@ end of the collector packs the entries of two queues where the result buses
 of column 1 and the load buses of columns 2 and 3 already pass, and this is
 the first place to look if a later change leaves violations there.
 
-The grid is that of the release, and sign-off's drop at the top lies at the
-strap midpoints of u_slice4, which this change does not touch. The ir group
-was run on this build (``--only ir``), but its first run gave the slices no
-power. The build folder had been seeded with the release's files, whose slice
-GDS is older than the checkout's GDS merge script, so make streamed the slice
-GDS again from the same DEF, and no slice report held that GDS. That run read 0.527% on VDD and 0.512% on VSS, at a
-clock hub and a strip clock buffer, for the top's own cells alone, the same
-as the 0.53% and 0.51% that the release's grid read in that case (section
-"Static drop at the top"). With the release's slice GDS put back, the second
-run was stopped before its solver ended.
+The grid is that of the release, and sign-off's drop at the top stays at the
+strap midpoints of u_slice4, which this change does not touch
+(``signoff run signoff/spmv_engine.toml --only ir -j 4``)::
 
-Not run on this build: the drc and lvs groups of sign-off, the ir group with
-the slices' power, the flat timing check and the other checks of
-``checks/checks.mk``.
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.2003 % (at most 2), 15.4 mV at u_slice4 (59.892, 57.427)
+           fail drop/VSS: 2.3166 % (at most 2), 16.2 mV at u_slice4 (59.7, 57.428)
+
+An earlier ir run gave the slices no power. The build folder had been seeded
+with the release's files, whose slice GDS is older than the checkout's GDS
+merge script, so make streamed the slice GDS again from the same DEF, and no
+slice report held that GDS. That run read 0.527% on VDD and 0.512% on VSS for
+the top's own cells alone, the same as the 0.53% and 0.51% of the release's
+grid in that case (section "Static drop at the top"). The release's slice GDS
+was put back for the run above.
+
+Not run on this build: the drc and lvs groups of sign-off, the flat timing
+check and the other checks of ``checks/checks.mk``.
