@@ -737,10 +737,7 @@ kind, job fields and the BIST operation) to the column registers of all four
 columns, and the result buses of the slices (138 wires each) run to the
 collector at the east end. On the placed top about 460 nets cross the busiest
 vertical cut through the strip, at the west end of the collector, where the
-results of columns 0 and 1 meet the load bus to columns 2 and 3. The entries
-of the result queues of column 0 are placed at the west end of the collector,
-where that column's result buses first reach it, and the queues' read
-pointers and fill counts stay with the arbiter.
+results of columns 0 and 1 meet the load bus to columns 2 and 3.
 
 .. list-table::
    :header-rows: 1

@@ -163,7 +163,7 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 4,152
      - release
    * - top-queues-1
-     - 7e24422 (d9cb771 rebased)
+     - 76af9d2 (built before the rebase)
      - spmv_engine
      - GDS after the ECO stage, sign-off timing: electrical fails (slew 0.342 ns on a test_mode net)
      - +61.7 (sign-off)
@@ -174,7 +174,7 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 3,875 in the strip (31.4%)
      - top_closure
    * - top-queues-2
-     - d2b9182 (475aded rebased)
+     - 549ebbb (built before the rebase)
      - spmv_engine
      - GDS after the ECO stage, sign-off timing: PARTIAL, every timing group passes
      - +78.5 (sign-off)
@@ -183,4 +183,15 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 5,199 at the routing stage
      - 0 router, deck not run
      - 3,868 in the strip (31.3%)
+     - top_closure
+   * - top-queues-3
+     - 0c3a65c
+     - spmv_engine
+     - GDS after the ECO stage, sign-off crossings and timing: PARTIAL, every group passes; region taken back
+     - +19.5 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - not read
+     - 0 router, deck not run
+     - not read
      - top_closure

@@ -605,10 +605,10 @@ keeps 20% of the slew limit in hand, because this net's routed slew read some
 Figures after
 -------------
 
-Run top-queues-2 was built at commit d2b9182 from the release's synthesized
+Run top-queues-2 was built from the release's synthesized
 netlist and slice views with ``make route-top THREADS=4`` and judged by
-``signoff run signoff/spmv_engine.toml --only timing -j 4``. The commit was
-then rebased as 475aded onto a main line that had meanwhile given the ECO
+``signoff run signoff/spmv_engine.toml --only timing -j 4``. The change was
+then rebased (commits 76af9d2 and 549ebbb) onto a main line that had meanwhile given the ECO
 stage a hold margin on the stream outputs and kept every synchronizer's first
 stage off the ends of the scan chains, and this run has neither:
 
@@ -709,3 +709,30 @@ was put back for the run above.
 
 Not run on this build: the drc and lvs groups of sign-off, the flat timing
 check and the other checks of ``checks/checks.mk``.
+
+Rebuilt on the release line
+---------------------------
+
+Run top-queues-3 rebuilt the rebased change (commit 0c3a65c) from synthesis,
+with the slice's corrected views, the ECO stage's hold margin on the stream
+outputs and the stitch that keeps synchronizer stages off the chain ends, and
+was judged by ``signoff run signoff/spmv_engine.toml --only crossings,timing
+-j 4``. Every group passed, but the worst setup path moved into the
+collector's arbiter::
+
+   setup/func/SS +19.5 ps, u_collect.g_queue[5].u_fifo.used_q[0] to u_collect.arb_data_q[0]
+   setup/func/SS +69.5 ps, u_slice1 to u_collect.g_queue[1].u_fifo.entry_q[1][38]
+   hold/func/FF  +11.7 ps
+
+The same line without the region (release 1.1, routed DEF sha256
+c58fceef5a475e64) reads +29.1 ps of setup at sign-off, from
+u_dispatch.pend_xbuf_q[5] to s_axis_tready, and +32.2 ps through the result
+pins of u_slice0. With the slices timed by the corrected views, the result
+paths of column 0 are no longer the top's worst, and the region's entries of
+queues 0 and 4 lengthen the arbiter's ``head[grant]`` chain, which now reads
+their fill counts from the far end of the collector. The region and the
+slew margin at placement were therefore taken back (commit following
+0c3a65c) and release 1.1 was built without them. The test_mode slew that the
+margin mended did not recur in release 1.1, whose electrical check passes
+(worst slew within the 0.32 ns limit), but no stage frees test_mode for
+electrical repair after placement, so a later placement can bring it back.

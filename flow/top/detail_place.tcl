@@ -17,12 +17,9 @@ foreach region [$block getRegions] {
 # port buffers and electrical repair
 # case analysis holds scan_en and test_mode, which keeps their nets out of buffering and repair, so the
 # hold is lifted for both steps and set back as the functional constraints have it
-# nets held constant get no estimate, so the estimate is made again once the hold is lifted; without it
-# an inverter of test_mode drove 80 um unbuffered, and no later stage frees test_mode to mend it
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
-estimate_parasitics -placement
-repair_design -slew_margin $place_slew_margin
+repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup repair

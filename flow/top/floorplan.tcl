@@ -111,9 +111,7 @@ set stream_split [expr {$control_width + ($core_width - $control_width) * $dispa
 
 region_box control 0 $strip_bottom $control_width $core_height
 region_box dispatcher $control_width $band_y $stream_split $core_height
-set queue_split [expr {$stream_split + ($core_width - $stream_split) * $west_queue_share}]
-region_box west_queues $stream_split $band_y $queue_split $core_height
-region_box collector $queue_split $band_y $core_width $core_height
+region_box collector $stream_split $band_y $core_width $core_height
 set half_channel [expr {$column_channel_sites * $site_width / 2}]
 for {set column 0} {$column < $slice_columns} {incr column} {
   set x0 [expr {$column == 0 ? $control_width : $column * $column_pitch - $half_channel}]

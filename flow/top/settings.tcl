@@ -21,10 +21,6 @@ set strip_rows 88
 set control_width 40.0
 set band_split 0.4
 set dispatcher_share 0.45
-# the entries and write pointers of the result queues of column 0 take the west end of the collector,
-# the nearest place in the band to their slices' pins some 180 um further west; their read pointers
-# and fill counts stay with the arbiter, beside the result stream's tready
-set west_queue_share 0.2
 
 # pins
 # north pins are on M7 to stay clear of the strip's M5 straps, and west pins on M4 and M6, since
@@ -84,14 +80,10 @@ set place_density 0.6
 set region_cells {
   control {{^u_apb\.} {^u_bist\.} {^u_ctrl\.} {^u_perf\.} {^u_reset_pclk\.} {^u_reset_core_pclk\.}}
   dispatcher {{^u_dispatch\.} {^u_reset_clk\.}}
-  collector {{^u_collect\.(?!g_queue\[[04]\]\.u_fifo\.(entry|write)_q)}}
-  west_queues {{^u_collect\.g_queue\[[04]\]\.u_fifo\.(entry|write)_q}}
+  collector {{^u_collect\.}}
   column {{^g_column\[%d\]\.}}
 }
 set signal_layers M2-M7
-# percent of the slew limit kept in hand by electrical repair at placement, because routed test_mode
-# nets read slews some 15% above their estimate at sign-off
-set place_slew_margin 20
 
 # scan
 set scan_chain_limit 400
