@@ -11,9 +11,10 @@ is timed and routed against it. Behaviour at the ports and registers is given
 in the Interface document, and the design in the Specification.
 
 Each figure below names the run that made it, from the table of runs in
-Runs. Figures that rest on the SRAM macros' typical-only view are
-estimates. The design is not signed off (section Estimated and unchecked
-items).
+Runs. "Release run" means the run of release 1.1 (Runs, section Release
+1.1), in which both levels are at SIGNOFF PASS and pass the release bars.
+Figures that rest on the SRAM macros' typical-only view are estimates
+(section Estimated and unchecked items).
 
 
 Slice abstract
@@ -152,8 +153,8 @@ Power and static drop
 The slice draws 37.9 mW at the workload (release run, estimate). Of this,
 the analysis of static drop takes 3 mW for each 256x64 macro and 5 mW for each
 256x128 macro, 19 mW in all. The 3% drop limit is shared out as 0.5% inside
-the slice and 2.5% in the top, because their drops add. The slice drops 0.40%
-(release run).
+the slice and 2.5% in the top, because their drops add. The slice drops
+0.4006% (release run), which leaves 0.0994 points of its share in hand.
 
 
 Engine
@@ -224,9 +225,9 @@ The core clock enters at the southwest corner, where the tile's clock spine
 ends. A trunk placed by script runs along the channel between the slice rows
 to a root at the centre and branches with matched delay to the eight slice
 pins and to the strip's tree. The spine must treat the corner pin as a sink
-with an insertion delay inside the engine of 536.8 ps at SS (flat, with the
+with an insertion delay inside the engine of 547.1 ps at SS (flat, with the
 5% derates, release run) and a limit of 595 ps. The skew across all
-registers of both levels is 58.4 ps against 100 ps (release run). pclk
+registers of both levels is 46.3 ps against 100 ps (release run). pclk
 enters on the north edge, beside the register file.
 
 Resets
@@ -300,8 +301,8 @@ minimum delay is 0 ps for hold.
 
 The reference pins and the means they stand for are the same in every mode.
 Arrivals are taken midway between early and late, with the 5% derates. The
-figures below come from the release 1.0 build (commit 83b6487), as the
-constraint generator prints them.
+figures below come from the release 1.1 build (release run, commit 012ccd1), as
+the constraint generator prints them (clock_reference.tsv of the hand-off).
 
 .. list-table::
    :header-rows: 1
@@ -313,65 +314,65 @@ constraint generator prints them.
      - pclk reference pin
      - Mean (ps)
    * - SS
-     - u_collect.g_queue[0].u_fifo.entry_q[0][119]$_DFFE_PP_/CLK
-     - 469.0
-     - u_apb.g_status[15].u_sync.stage_q[1]$_DFF_P_/CLK
-     - 77.8
+     - u_dispatch.input_data_q[148]$_DFFE_PP_/CLK
+     - 475.3
+     - u_apb.g_status[5].u_sync.stage_q[1]$_DFF_P_/CLK
+     - 78.1
    * - TT
-     - g_column[1].u_column.slice_job_first[2]$_DFF_P_/CLK
-     - 370.5
-     - u_apb.perf_rows_q[15]$_DFFE_PP_/CLK
+     - g_column[3].u_column.slice_ld_data[32]$_DFF_P_/CLK
+     - 373.7
+     - u_apb.perf_rows_q[3]$_DFFE_PP_/CLK
      - 60.8
    * - FF
-     - u_collect.g_queue[0].u_fifo.entry_q[0][111]$_DFFE_PP_/CLK
-     - 320.2
-     - u_apb.bist_fail_q[14]$_DFFE_PP_/CLK
+     - u_collect.g_queue[7].u_fifo.entry_q[1][1]$_DFFE_PP_/CLK
+     - 321.9
+     - u_apb.perf_rows_q[16]$_DFFE_PP_/CLK
      - 52.3
 
 The clock reaches each slice pin ahead of the strip's registers, and the
 slice's own tree then adds its insertion (a mean of 200.2 ps at SS, 154.8 ps
-at TT and 131.6 ps at FF over the slice's registers, release 1.0 build). The
+at TT and 131.6 ps at FF over the slice's registers, release run). The
 arrival at each slice's clk pin, read with the slice as a block, is:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Pin, release 1.0 build
+   * - Pin, release run
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - u_slice0/clk
-     - 293.2
-     - 239.6
-     - 213.0
+     - 289.9
+     - 236.5
+     - 210.1
    * - u_slice1/clk
-     - 289.7
-     - 236.1
-     - 209.4
+     - 287.3
+     - 234.0
+     - 207.5
    * - u_slice2/clk
-     - 275.5
-     - 229.1
-     - 206.7
+     - 285.7
+     - 235.4
+     - 210.7
    * - u_slice3/clk
-     - 272.3
-     - 225.9
-     - 203.4
+     - 283.3
+     - 232.9
+     - 208.2
    * - u_slice4/clk
-     - 281.5
-     - 231.0
-     - 206.2
+     - 292.6
+     - 239.1
+     - 212.5
    * - u_slice5/clk
-     - 286.8
-     - 236.3
-     - 211.6
+     - 293.3
+     - 239.8
+     - 213.2
    * - u_slice6/clk
-     - 272.9
-     - 226.5
-     - 204.2
+     - 277.3
+     - 227.2
+     - 202.6
    * - u_slice7/clk
-     - 272.0
-     - 225.7
+     - 278.0
+     - 227.9
      - 203.3
 
 The committed port constraints find the reference with a procedure of the
@@ -482,9 +483,9 @@ Power by mode
      - 
 
 The static drop of the engine is 2.20% on VDD and 2.32% on VSS (release
-run), against its 2.0% share, worst where the analysis feeds the strap
-midpoints of u_slice4. With the slice's 0.40% the sum is 2.72%, within the 3%
-limit.
+run), against its 2.5% share, worst where the analysis feeds the strap
+midpoints of u_slice4; 0.18 points of the share are left in hand. With the
+slice's 0.40% the sum is 2.72%, within the 3% limit.
 
 
 Hand-off views
@@ -590,24 +591,29 @@ Estimated and unchecked items
   every mode and corner, and every SRAM path and power figure is an estimate.
 - The macros have no layout. DRC and LVS take them as black boxes from their
   abstracts, and the GDS holds only their pins.
-- DRC ran on sampled windows: 36 of the slice's 156 and 292 of the engine's
-  1,458 (release run). The M4 spacing fault at the stacked x buffers, which
-  an earlier engine run found inside the slice, was removed by construction
-  (supply vias kept 64 nm clear of every macro pin edge), as the run record
-  "Slice closure" shows for all five macros.
-- The engine's static drop misses its 2.0% share, at 2.20% on VDD and 2.32% on
-  VSS (release run, section Power by mode). With the slice's 0.40% the sum is
-  2.72%, within the 3% limit, but the split between the levels is not met.
+- DRC samples windows of 10 um. The release run checked 36 of the slice's
+  156 and 292 of the engine's 1,458; with four further draws at each level on
+  the same layouts, 86 of the slice's windows and 704 of the engine's were
+  checked in all, none with a marker (Runs, section Release 1.1, DRC
+  coverage). The M4 spacing fault at the stacked x buffers, which an earlier
+  engine run found inside the slice, was removed by construction (supply vias
+  kept 64 nm clear of every macro pin edge), as the run record "Slice
+  closure" shows for all five macros.
 - Power in the memory BIST and scan shift modes has not been measured.
-- The release run's flat timing read the router's own parasitics and took
-  the port budgets from the mean over every register of the flat design. It
-  missed by 7.5 ps of setup at SS on the result path from u_slice0 into the
-  collector and by 2.8 ps of hold at FF on five m_axis_tdata outputs, where
-  the top's own sign-off, which times the slices through their views, reads
-  +17.9 ps and +54.4 ps. Rerun on the release 1.0 build with sign-off's
-  parasitics and the top's own reference pin, flat timing passes in every
-  mode, with +11.0 ps of setup at SS and +11.4 ps of hold at FF. The stream
-  outputs keep 20.6 ps of hold under the mean over every register, 42.5 ps
-  under the top's own registers and 41.6 ps under the port registers.
-- The engine is not signed off on these items, which are listed with the
-  sign-off configuration. The views are those of the release run.
+- Flat timing (the project's own check) reads sign-off's parasitics of both
+  levels and takes the port budgets against the top's reference pin. It
+  passes in func, mbist and shift, with +11.0 ps of setup at SS and +10.0 ps
+  of hold at FF (release run). The stream outputs keep 72.8 ps of hold under
+  the mean over every register, 94.5 ps under the top's own registers and
+  94.3 ps under the port registers. Release 1.0's flat check, on the router's
+  own parasitics and the mean over every register, had missed by 7.5 ps of
+  setup and 2.8 ps of hold.
+- Flat timing runs in the layout tool's timer, which reads paths inside the
+  slice slower than OpenSTA does on the same netlist, parasitics and
+  constraints. The flat worst path, inside u_slice7, ends at a row-sum adder
+  register that the layout tool's timer reads at +11.0 ps both flat and on the
+  slice alone, and OpenSTA at +29.6 ps both ways; the two take different paths
+  to it and give one OA331 cell on both 65.1 against 59.5 ps (diagnostic
+  sessions on the release build). The hierarchy adds nothing there, and the
+  flat check is the more pessimistic reading; the cause in the timer was not
+  found.

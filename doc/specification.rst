@@ -515,18 +515,19 @@ adder.
      - Flops
    * - spmv_slice, ROWS = 2, compact tree adder
      - 26,000
-     - 28,215
+     - 28,210
      - 5,267
    * - spmv_engine, own logic in the strip
      - 14,000
-     - 14,957
-     - 4,798
+     - 14,297
+     - 4,540
    * - engine, 8 slices and the strip
      - 222,000
-     - 240,677
+     - 239,977
      -
 
-The slice is 8.5% and the strip 6.8% above its estimate. Both stay well
+Figures are those of the release 1.1 run's synthesis. The slice is 8.5%, the
+strip 2.1% and the engine 8.1% above its estimate. Both levels stay well
 inside the cells bound of section Sign-off levels.
 
 
@@ -643,8 +644,9 @@ The slice's flops are all in the clk domain. The trial netlist at ROWS = 2 had
 5,579, which needs 14 chains of at most 400, so SCAN_CHAINS = 14. With the
 compact tree adder the slice has 5,267 flops, about 376 a chain.
 
-The top's own logic has 4,798 flops, about 205 of them in the pclk domain. It
-has 13 clk chains, which hold about 353 flops each, and one pclk chain, so
+The top's own logic has 4,540 flops in the release 1.1 synthesis: 4,534 scan
+flops, 200 of them in the pclk domain, and six reset synchronizer flops off
+the chains. It has 13 clk chains of 333 or 334 flops and one pclk chain, so
 TOP_SCAN_CHAINS = 14. The top's scan_in and scan_out are 8 x 14 + 14 = 126
 bits wide and carry every chain of both levels, in the order given in
 Interface, section Engine ports.
@@ -916,7 +918,9 @@ draws each slice strap's current (the strap's midpoint), by the M5 run from
 there to the nearest stack, and by the stack and the mesh, and three grid
 revisions took it from 4.30% to 2.32%. The split therefore moved to what each
 level's grid gives, with at least 0.1 points kept in hand under each share on
-the final build. The stated macro power, 3 mW for each 256x64 macro and 5 mW for each
+the final build. Release 1.1 keeps 0.1834 points at the top (2.3166%) and
+0.0994 at the slice (0.4006%), which meets the share and falls 0.0006 points
+short of that margin. The stated macro power, 3 mW for each 256x64 macro and 5 mW for each
 256x128 macro, gives 3 x 3 + 2 x 5 = 19 mW a slice and 152 mW for the engine.
 Sign-off at the top takes instead the power of the slice's own
 sign-off run for each copy, 37.9 mW, of which the five macros draw 31.8 mW by

@@ -195,3 +195,47 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 router, deck not run
      - not read
      - top_closure
+   * - rel11
+     - 0f1eeb1
+     - spmv_engine
+     - fresh clone, GDS and whole sign-off: FAIL on crossings (a pclk chain ended on a synchronizer's first stage); stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - release (1.1, earlier candidates)
+   * - rel11b
+     - a7fa4c4
+     - spmv_slice, spmv_engine
+     - fresh clone, GDS and whole sign-off: slice PASS, top not finished (machine replaced)
+     - +28.8 (slice)
+     - 0
+     - +14.8 (slice)
+     - 0 router violations
+     - slice 0 beyond stock (36 of 156 windows)
+     - same DEFs as release 1.1
+     - release (1.1, earlier candidates)
+   * - release-1.1
+     - 5d7ebb5 (012ccd1 for hand-off and release bars)
+     - spmv_slice
+     - fresh clone, GDS, whole sign-off and release bars: PASS
+     - +28.8
+     - 0
+     - +14.8
+     - 0 router violations
+     - 0 beyond stock (86 of 156 windows over five draws)
+     - 4,755 (53.9%)
+     - release (1.1)
+   * - release-1.1
+     - 5d7ebb5 (012ccd1 for hand-off and release bars)
+     - spmv_engine
+     - fresh clone, GDS, whole sign-off and release bars: PASS; flat timing passes in every mode
+     - +29.1 (sign-off), +11.0 (flat)
+     - 0
+     - +10.0 (sign-off), +10.0 (flat)
+     - 0 router violations
+     - 0 beyond stock (704 of 1,458 windows over five draws)
+     - 4,105
+     - release (1.1)

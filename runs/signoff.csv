@@ -4,20 +4,20 @@ spmv_engine,bench_bist_cycles,2592
 spmv_engine,bench_cycles,547
 spmv_engine,bench_mult_slots_per_cycle,64
 spmv_engine,bench_short_rows_mult_slots_per_cycle,44.04
-spmv_engine,cell_area_um2,4152.27
+spmv_engine,cell_area_um2,4104.75
 spmv_engine,core_area_um2,141043
 spmv_engine,die_area_um2,141043
-spmv_engine,excepted_endpoints,4379
+spmv_engine,excepted_endpoints,4377
 spmv_engine,exceptions,21
-spmv_engine,hold_slack_ns,0.011386
+spmv_engine,hold_slack_ns,0.010009
 spmv_engine,max_delays_ns,12.111
 spmv_engine,multicycles,17
 spmv_engine,period_ns,1.111
-spmv_engine,power_mw,314.166
-spmv_engine,setup_slack_ns,0.017878
-spmv_engine,synth_cells,14288
-spmv_engine,timed_endpoints,35420
-spmv_engine,wire_length_um,826700
+spmv_engine,power_mw,314.179
+spmv_engine,setup_slack_ns,0.029106
+spmv_engine,synth_cells,14297
+spmv_engine,timed_endpoints,35419
+spmv_engine,wire_length_um,824992
 spmv_slice,bench_back_to_back_gap_cycles,0
 spmv_slice,bench_bist_cycles,2592
 spmv_slice,bench_cycles,547
