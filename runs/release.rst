@@ -397,10 +397,12 @@ with at least 5 ps, in every mode:
 
 The worst output is m_axis_tdata[35] under every reading. The top's ECO
 stage holds the stream outputs against a minimum output delay 60 ps later
-than the reference before its hold repair. The script's comment gives the
+than the reference before its hold repair. The script's comment gave the
 widest reading as 57 ps later than the reference; this build reads it 21.7 ps
-later (343.6 against 321.9 ps), so the comment overstates the spread and the
-margin is wider than the readings need. The comment was left as built.
+later (343.6 against 321.9 ps), so the comment overstated the spread and the
+margin is wider than the readings need. The comment was corrected after the
+run; the ECO stage, run again on the release build with the corrected
+script, wrote the same routed DEF (sha256 c58fceef5a475e64).
 
 Hand-off
 --------

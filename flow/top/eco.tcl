@@ -67,8 +67,9 @@ free_test_inputs
 
 # stream outputs
 # the port budgets count from the mean clock arrival at the top's own registers, and a reading against the
-# mean over every register, the slices' included, sits 57 ps later at FF; the stream outputs are held to
-# that spread and some picoseconds more, which costs nothing of their 555 ps setup budget
+# mean over every register, the slices' included, sits 22 ps later at FF (342.1 against 320.2 ps on the
+# release 1.0 build, 343.6 against 321.9 ps on release 1.1); the stream outputs are held 60 ps past the
+# reference, beyond that spread, out of their 555 ps budget
 set stream_output_hold 60
 set stream_outputs [get_ports -filter "direction == output" {m_axis_* s_axis_tready}]
 set_output_delay {*}[at_mean_arrival clk] -min [expr {-$stream_output_hold}] $stream_outputs
