@@ -568,6 +568,14 @@ Not run or not judged
 - No stage frees test_mode for electrical repair after placement (run record
   "Top closure", section "Rebuilt on the release line").
 
+CI
+--
+
+``.ci/run`` passed from a fresh clone at commit f19c8b9, which holds this
+record but for the lines below, in 652 s on the machine's 15 cores with
+nothing else running. The commits after it correct a comment in the ECO
+script (see Clock reference) and add these lines.
+
 Release 1.0
 ===========
 
