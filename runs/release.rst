@@ -66,8 +66,9 @@ Verdicts
      - SIGNOFF PASS, 31 passed (record included)
 
 Not applicable at both levels: frozen (no ECO configuration), antenna (the
-kit has no antenna rules), rebuilt (no committed view) and record (the runs
-wrote the figures). At the slice, levels and faults have nothing to judge.
+kit has no antenna rules), rebuilt (no committed view) and, in the whole
+runs, record (the runs wrote the figures, which the release bars then
+compared). At the slice, levels and faults have nothing to judge.
 
 The routed DEF of the slice has the hash of releases 1.0 and of rel11b
 (sha256 f97449b69a5dd773); the top's is that of rel11b (c58fceef5a475e64).
@@ -75,30 +76,44 @@ The routed DEF of the slice has the hash of releases 1.0 and of rel11b
 Sign-off report lines
 ---------------------
 
-Slice, whole run::
+Slice, whole run (the check lines as printed; the item lines under them are
+the items' text in report.json)::
 
    PASS  slack        54 of 54 items passed, 98 s
-           setup/func/SS 0.028828 ns, u_mult_array.g_lane[0].u_row_sum.u_add23.s1_magnitude[27] to u_mult_array.g_lane[0].u_row_sum.u_add23.sum[30]
-           hold/func/FF 0.01475 ns, u_result.res_data[122] to u_result.res_data[119]/SI
+           setup/func/SS 0.028828 ns (at least 0), u_mult_array.g_lane[0].u_row_sum.u_add23.s1_magnitude[27]$_DFF_P_/QN to u_mult_array.g_lane[0].u_row_sum.u_add23.sum[30]$_DFF_P_/D
+           hold/func/FF 0.01475 ns (at least 0), u_result.res_data[122]$_DFFE_PP_/QN to u_result.res_data[119]$_DFFE_PP_/SI
    PASS  drc          3 of 3 items passed, 682 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
+           note: the deck ran on 36 of the die's 156 windows; --seed draws others
+           note: 11662 markers lie in 10 rules that stock blocks break too, and are not judged
    PASS  ir           2 of 2 items passed, 878 s
+           drop/VDD 0.40057 % (at most 0.5), 2.8 mV at clkbuf_leaf_17_clk (19.386, 84.51)
+           drop/VSS 0.39314 % (at most 0.5), 2.75 mV at clkbuf_2_0_0_clk (40.77, 73.98)
    SIGNOFF PASS spmv_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Top, whole run::
 
    PASS  crossings    9 of 9 items passed, 66 s
    PASS  slack        63 of 63 items passed, 572 s
-           output_setup/func/SS 0.029106 ns, u_dispatch.pend_xbuf_q[5]/QN to s_axis_tready
-           setup/func/SS 0.032159 ns, u_slice0/res_data[79] to u_collect.g_queue[0].u_fifo.entry_q[1][79]/D
-           hold/func/FF 0.010009 ns, apb_pwdata[1] to u_apb.perf_cmd[1]/D
+           output_setup/func/SS 0.029106 ns (at least 0), u_dispatch.pend_xbuf_q[5]$_DFFE_PP_/QN to s_axis_tready
+           setup/func/SS 0.032159 ns (at least 0), u_slice0/res_data[79] to u_collect.g_queue[0].u_fifo.entry_q[1][79]$_DFFE_PP_/D
+           hold/func/FF 0.010009 ns (at least 0), apb_pwdata[1] to u_apb.perf_cmd[1]$_DFFE_PP_/D
    PASS  ir           2 of 2 items passed, 1009 s
-           drop/VDD: 2.2003 % (at most 2.5), 15.4 mV at u_slice4 (59.892, 57.427)
-           drop/VSS: 2.3166 % (at most 2.5), 16.2 mV at u_slice4 (59.7, 57.428)
+           drop/VDD 2.2003 % (at most 2.5), 15.4 mV at u_slice4 (59.892, 57.427)
+           drop/VSS 2.3166 % (at most 2.5), 16.2 mV at u_slice4 (59.7, 57.428)
    PASS  drc          3 of 3 items passed, 1636 s
            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+           note: 138732 markers lie in 16 rules that stock blocks break too, and are not judged
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
+           bench_mult_slots_per_cycle 64 (at least 63)
+           die_area_um2 1.4104e+05 (at most 1.422e+05)
    SIGNOFF PASS spmv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Release bars, last lines::
+
+   SIGNOFF PASS spmv_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spmv_engine: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The mutant draw at the top left the two survivors of release 1.0, 13 and 106,
 which change no port at ROWS = 2 (run record "Mutant draws").
@@ -107,8 +122,10 @@ Own checks
 ----------
 
 ``make signoff`` ended with every own check passing (build/checks/own_checks.txt
-of the run, 80 lines). The lines without the view table::
+of the run, 80 lines). Its result lines, without the mbist and shift lines of
+the stream-output readings and without the view table (below)::
 
+   PASS  flat inputs            top build/flow/spmv_engine/final.v, 8 slices, SPEF of both levels
    PASS  setup func SS          WNS 11.0 ps, TNS 0.0 ps
    PASS  setup mbist SS         WNS 11.0 ps, TNS 0.0 ps
    PASS  setup shift SS         WNS 140.8 ps, TNS 0.0 ps
@@ -118,8 +135,8 @@ of the run, 80 lines). The lines without the view table::
    PASS  stream hold func all   72.8 ps at m_axis_tdata[35], mean over every register (46512) 343.6 ps, timed 94.5 ps against the reference pin at 321.9 ps, margin 5 ps
    PASS  stream hold func top   94.5 ps at m_axis_tdata[35], mean over the top's own registers (4336) 321.9 ps, timed 94.5 ps against the reference pin at 321.9 ps, margin 5 ps
    PASS  stream hold func port  94.3 ps at m_axis_tdata[35], mean over the port registers (609) 322.0 ps, timed 94.5 ps against the reference pin at 321.9 ps, margin 5 ps
-   PASS  clock insertion        547.1 ps at u_slice5/u_align.aligned[86]/CLK over 46512 flops, limit 595 ps
-   PASS  clock skew             46.3 ps, earliest 500.8 ps at u_collect.g_queue[1].u_fifo.entry_q[1][15]/CLK, limit 100 ps
+   PASS  clock insertion        547.1 ps at u_slice5/u_align.aligned[86]$_DFF_P_/CLK over 46512 flops, limit 595 ps
+   PASS  clock skew             46.3 ps, earliest 500.8 ps at u_collect.g_queue[1].u_fifo.entry_q[1][15]$_DFFE_PP_/CLK, limit 100 ps
    PASS  views func SS          view at most -0.07 ps against flat (u_slice0 bist_* input), tolerance 3 ps
    PASS  views func FF          view at most +0.24 ps against flat (u_slice0 res_* output), tolerance 3 ps
    PASS  views shift SS         view at most -0.09 ps against flat (u_slice0 scan_* input), tolerance 3 ps
@@ -128,9 +145,13 @@ of the run, 80 lines). The lines without the view table::
    PASS  slvt spmv_slice        0.4% (145 of 33530 cells, 6190 LVT, 27195 RVT), limit 25%
    PASS  slvt spmv_engine       0.7% (189 of 27894 cells, 3480 LVT, 24225 RVT), limit 25%
    PASS  utilization slice      53.9% (4810 of 8931 um2, routed limit 54%)
+   PASS  scan flops slice       5267 scan flops, 0 reset synchronizer flops
+   PASS  scan chains slice      14 chains from 14 scan_in ports, longest 377 of 400, clocks clk
    PASS  channels top           widest gap 11.880 um, limit 12 um
+   PASS  scan flops top         4534 scan flops, 6 reset synchronizer flops
    PASS  scan chains top        126 chains from 126 scan_in ports, longest 334 of 400, clocks clk pclk
    PASS  bist cycles            2592 cycles for all 40 macros, limit 16000
+   PASS  scan trace             126 chains, 14 in each slice, longest 377 flops
    PASS  scan shift slices      112 of 112 chains shift intact
    PASS  scan shift top         14 of 14 chains shift intact
    PASS  four-state controls    588 clock edges checked, 0 with an unknown control output, 1 results taken
