@@ -91,6 +91,7 @@ path runs between a slice pin and a top port, and the two sessions took the
 port budget from different reference registers: the view session from the
 mean over the top's own registers, the flat session from the mean over every
 register, the slices' included. The functional ports run from register to
-register and do not see the reference. Section "Clock reference" of the
-release 1.1 record gives the figures once both sessions take the same
-reference.
+register and do not see the reference. With both sessions on the top's
+reference pin, the release 1.1 build reads every scan port group within
+0.6 ps at SS and 0.12 ps at FF (record "Releases", section "Slice views
+against flat timing").
