@@ -388,7 +388,7 @@ The scan ports, in shift mode, read within 0.6 ps (SS) and 0.12 ps (FF).
 Clock reference
 ---------------
 
-The specification (section Clock reference) states one reference for the
+The specification (section Timing budgets, Top ports) states one reference for the
 port budgets: the mean clock arrival over the top's own registers, resolved
 at each corner to the named top register pin nearest that mean. The top's
 constraints, flat timing and the hand-off constraints take it. The stream
@@ -456,7 +456,7 @@ The generator's refusal of a database without a clock tree is a test of the
 CI (``make test-handoff``), run on the placed database before the tree. The
 BIST map gives a March C- run of 2,584 cycles, 8 fewer than the testbench's
 2,592 from APB write to done read. The reference pins and the slice-pin
-arrivals are in the integration notes, section Clock reference.
+arrivals are in the integration notes, section Port budgets.
 
 DRC coverage
 ------------
