@@ -59,7 +59,7 @@ Supply pins and straps
 
 The slice grid has M1 and M2 rails on every row and M5 straps that run the
 full height. The straps are 0.12 um wide, in VDD and VSS pairs 0.072 um apart,
-and repeat every 5.4 um from an offset of 0.3 um. The supply pins are the M5
+and repeat every 4.32 um from an offset of 0.3 um, 29 pairs. The supply pins are the M5
 straps, which the top reaches from its M8 mesh through via stacks. The rails
 of M1 and M2 are not pins, because a top that joins a slice only where rails
 meet its grid feeds the whole slice through one point (record Top level, first

@@ -832,7 +832,7 @@ Power grid
 ==========
 
 The slice grid uses M1 and M2 rails and M5 straps, 0.12 um wide at a pitch of
-5.4 um for each net. The slice's abstract gives the M5 straps alone as its
+4.32 um for each net (5.4 um up to release 1.1). The slice's abstract gives the M5 straps alone as its
 supply pins and its lower layers as obstructions, and the flow, sign-off and
 the hand-off read that one view. The north pins take the M5 tracks along the
 slice's top edge, so no strap can reach the upper rail of the top row, and

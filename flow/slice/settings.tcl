@@ -29,10 +29,15 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid
+# a pair of straps every 4.32 um (80 sites): at 5.4 um the worst static drop was 0.40% at a clock leaf
+# buffer halfway between two straps, where the thin M1 and M2 rails carry the current sideways, which
+# left the slice 0.0994 points under its 0.5% share against the 0.1 points that it keeps in hand; the
+# closer pitch shortens that run by a fifth and spreads the slice's current over 29 straps a net in
+# place of 23, which the top's stacks also draw on
 set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
+set strap_pitch 4.32
 set strap_offset 0.3
 # a macro's signal pin is 24 nm long and M4 ends need 40 nm, so supply vias keep 64 nm from a pin edge
 set pin_edge_keepout 0.064

@@ -9,8 +9,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strip and channel grid, mesh over everything
-# the M5 straps repeat the slice's own, so the rails of the strip and the channels reach M8 at the
-# same places as the slices do
+# the M5 straps of the strip and the channels stand 5.4 um apart, the slice's own pitch up to release
+# 1.1; the slices' straps are closer now, and since the top reaches each of them from M8 by stacks of
+# its own, the two grids need not line up
 # vias above M6 take a cut pitch of their own, because the default arrays of the via rules break the
 # cut spacing there, and the stacks from M5 to M8 keep to three rows of cuts, because a stack as tall as
 # an M8 strap leaves M6 pads wider than M6's 0.64 um limit
