@@ -11,8 +11,8 @@ is timed and routed against it. Behaviour at the ports and registers is given
 in the Interface document, and the design in the Specification.
 
 Each figure below names the run that made it, from the table of runs in
-Runs. "Release run" means the run of release 1.1 (Runs, section Release
-1.1), in which both levels are at SIGNOFF PASS and pass the release bars.
+Runs. "Release run" means the run of release 1.2 (Runs, section Release
+1.2), in which both levels are at SIGNOFF PASS and pass the release bars.
 Figures that rest on the SRAM macros' typical-only view are estimates
 (section Estimated and unchecked items).
 
@@ -93,7 +93,7 @@ own.
 
 These figures were read off the routed slice of run slice-route, and the
 top's clock balancing uses them. The slice's sign-off in the release run
-reports 200.2 ps of mean clock arrival at SS and 27.6 ps of skew.
+reports 222.3 ps of mean clock arrival at SS and 24.9 ps of skew.
 
 The top must bring the clock to each slice pin early by the slice's own
 insertion, so that the slice registers are clocked together with the top's
@@ -154,7 +154,7 @@ The slice draws 37.9 mW at the workload (release run, estimate). Of this,
 the analysis of static drop takes 3 mW for each 256x64 macro and 5 mW for each
 256x128 macro, 19 mW in all. The 3% drop limit is shared out as 0.5% inside
 the slice and 2.5% in the top, because their drops add. The slice drops
-0.4006% (release run), which leaves 0.0994 points of its share in hand.
+0.222% (release run), which leaves 0.278 points of its share in hand.
 
 
 Engine
@@ -225,9 +225,9 @@ The core clock enters at the southwest corner, where the tile's clock spine
 ends. A trunk placed by script runs along the channel between the slice rows
 to a root at the centre and branches with matched delay to the eight slice
 pins and to the strip's tree. The spine must treat the corner pin as a sink
-with an insertion delay inside the engine of 547.1 ps at SS (flat, with the
+with an insertion delay inside the engine of 557.9 ps at SS (flat, with the
 5% derates, release run) and a limit of 595 ps. The skew across all
-registers of both levels is 46.3 ps against 100 ps (release run). pclk
+registers of both levels is 63.5 ps against 100 ps (release run). pclk
 enters on the north edge, beside the register file.
 
 Resets
@@ -301,7 +301,7 @@ minimum delay is 0 ps for hold.
 
 The reference pins and the means they stand for are the same in every mode.
 Arrivals are taken midway between early and late, with the 5% derates. The
-figures below come from the release 1.1 build (release run, commit 012ccd1), as
+figures below come from the release 1.2 build (release run, commit 4e9b310), as
 the constraint generator prints them (clock_reference.tsv of the hand-off).
 
 .. list-table::
@@ -314,24 +314,24 @@ the constraint generator prints them (clock_reference.tsv of the hand-off).
      - pclk reference pin
      - Mean (ps)
    * - SS
-     - u_dispatch.input_data_q[148]$_DFFE_PP_/CLK
-     - 475.3
-     - u_apb.g_status[5].u_sync.stage_q[1]$_DFF_P_/CLK
-     - 78.1
+     - g_column[0].u_column.slice_ld_data[20]$_DFF_P_/CLK
+     - 467.8
+     - u_apb.g_status[11].u_sync.stage_q[1]$_DFF_P_/CLK
+     - 77.6
    * - TT
-     - g_column[3].u_column.slice_ld_data[32]$_DFF_P_/CLK
-     - 373.7
-     - u_apb.perf_rows_q[3]$_DFFE_PP_/CLK
-     - 60.8
+     - g_column[3].u_column.slice_ld_data[70]$_DFF_P_/CLK
+     - 369.3
+     - u_apb.pslverr_q$_DFFE_PP_/CLK
+     - 60.7
    * - FF
-     - u_collect.g_queue[7].u_fifo.entry_q[1][1]$_DFFE_PP_/CLK
-     - 321.9
-     - u_apb.perf_rows_q[16]$_DFFE_PP_/CLK
-     - 52.3
+     - u_collect.out_data_q[6]$_DFFE_PP_/CLK
+     - 319.3
+     - u_apb.wait_q[2]$_DFFE_PP_/CLK
+     - 52.2
 
 The clock reaches each slice pin ahead of the strip's registers, and the
-slice's own tree then adds its insertion (a mean of 200.2 ps at SS, 154.8 ps
-at TT and 131.6 ps at FF over the slice's registers, release run). The
+slice's own tree then adds its insertion (a mean of 222.3 ps at SS, 171.5 ps
+at TT and 145.8 ps at FF over the slice's registers, release run). The
 arrival at each slice's clk pin, read with the slice as a block, is:
 
 .. list-table::
@@ -343,37 +343,37 @@ arrival at each slice's clk pin, read with the slice as a block, is:
      - TT (ps)
      - FF (ps)
    * - u_slice0/clk
-     - 289.9
-     - 236.5
-     - 210.1
+     - 282.0
+     - 232.0
+     - 207.8
    * - u_slice1/clk
-     - 287.3
-     - 234.0
-     - 207.5
+     - 277.8
+     - 227.8
+     - 203.5
    * - u_slice2/clk
-     - 285.7
-     - 235.4
+     - 285.3
+     - 235.1
      - 210.7
    * - u_slice3/clk
-     - 283.3
-     - 232.9
-     - 208.2
+     - 282.9
+     - 232.7
+     - 208.3
    * - u_slice4/clk
-     - 292.6
-     - 239.1
-     - 212.5
+     - 267.3
+     - 221.2
+     - 198.8
    * - u_slice5/clk
-     - 293.3
-     - 239.8
-     - 213.2
+     - 267.2
+     - 221.0
+     - 198.6
    * - u_slice6/clk
-     - 277.3
+     - 273.7
      - 227.2
-     - 202.6
+     - 204.6
    * - u_slice7/clk
-     - 278.0
-     - 227.9
-     - 203.3
+     - 271.1
+     - 224.6
+     - 202.1
 
 The committed port constraints find the reference with a procedure of the
 sign-off environment (``at_mean_arrival``) while sign-off reads them. The
@@ -473,7 +473,7 @@ Power by mode
      - Engine
      - Source
    * - functional, workload
-     - 314.2 mW at TT
+     - 314.5 mW at TT
      - release run, estimate
    * - memory BIST
      - not measured
@@ -482,10 +482,10 @@ Power by mode
      - not measured
      - 
 
-The static drop of the engine is 2.20% on VDD and 2.32% on VSS (release
+The static drop of the engine is 1.87% on VDD and 1.97% on VSS (release
 run), against its 2.5% share, worst where the analysis feeds the strap
-midpoints of u_slice4; 0.18 points of the share are left in hand. With the
-slice's 0.40% the sum is 2.72%, within the 3% limit.
+midpoints of u_slice4; 0.53 points of the share are left in hand. With the
+slice's 0.22% the sum is 2.19%, within the 3% limit.
 
 
 Hand-off views
@@ -593,8 +593,8 @@ Estimated and unchecked items
   abstracts, and the GDS holds only their pins.
 - DRC samples windows of 10 um. The release run checked 36 of the slice's
   156 and 292 of the engine's 1,458; with four further draws at each level on
-  the same layouts, 86 of the slice's windows and 704 of the engine's were
-  checked in all, none with a marker (Runs, section Release 1.1, DRC
+  the same layouts, 86 of the slice's windows and 707 of the engine's were
+  checked in all, none with a marker (Runs, section Release 1.2, DRC
   coverage). The M4 spacing fault at the stacked x buffers, which an earlier
   engine run found inside the slice, was removed by construction (supply vias
   kept 64 nm clear of every macro pin edge), as the run record "Slice
@@ -602,18 +602,21 @@ Estimated and unchecked items
 - Power in the memory BIST and scan shift modes has not been measured.
 - Flat timing (the project's own check) reads sign-off's parasitics of both
   levels and takes the port budgets against the top's reference pin. It
-  passes in func, mbist and shift, with +11.0 ps of setup at SS and +10.0 ps
-  of hold at FF (release run). The stream outputs keep 72.8 ps of hold under
-  the mean over every register, 94.5 ps under the top's own registers and
-  94.3 ps under the port registers. Release 1.0's flat check, on the router's
+  passes in func, mbist and shift, with +16.8 ps of setup at SS and +10.5 ps
+  of hold at FF (release run). The stream outputs keep 66.0 ps of hold under
+  the mean over every register, 97.9 ps under the top's own registers and
+  97.1 ps under the port registers. Release 1.0's flat check, on the router's
   own parasitics and the mean over every register, had missed by 7.5 ps of
   setup and 2.8 ps of hold.
 - Flat timing runs in the layout tool's timer, which reads paths inside the
   slice slower than OpenSTA does on the same netlist, parasitics and
-  constraints. The flat worst path, inside u_slice7, ends at a row-sum adder
-  register that the layout tool's timer reads at +11.0 ps both flat and on the
-  slice alone, and OpenSTA at +29.6 ps both ways; the two take different paths
-  to it and give one OA331 cell on both 65.1 against 59.5 ps (diagnostic
-  sessions on the release build). The hierarchy adds nothing there, and the
+  constraints. In release 1.1 the flat worst path, inside u_slice7, ended at
+  a row-sum adder register that the layout tool's timer read at +11.0 ps both
+  flat and on the slice alone, and OpenSTA at +29.6 ps both ways; the two took
+  different paths to it and gave one OA331 cell on both 65.1 against 59.5 ps
+  (diagnostic sessions on the release 1.1 build). In the release run the flat
+  worst path again ends at a row-sum adder register (+16.8 ps, in every slice
+  copy), where the slice's own sign-off reads no path below +29.0 ps; the
+  diagnostic sessions were not repeated on this build. The hierarchy adds nothing there, and the
   flat check is the more pessimistic reading; the cause in the timer was not
   found.

@@ -519,15 +519,16 @@ adder.
      - 5,267
    * - spmv_engine, own logic in the strip
      - 14,000
-     - 14,297
+     - 14,361
      - 4,540
    * - engine, 8 slices and the strip
      - 222,000
-     - 239,977
+     - 240,041
      -
 
-Figures are those of the release 1.1 run's synthesis. The slice is 8.5%, the
-strip 2.1% and the engine 8.1% above its estimate. Both levels stay well
+Figures are those of the release 1.2 run's synthesis. The slice is 8.5%, the
+strip 2.6% and the engine 8.1% above its estimate. The top's synthesis reads
+the slice's timing view, and release 1.1's gave the strip 14,297 cells. Both levels stay well
 inside the cells bound of section Sign-off levels.
 
 
@@ -644,7 +645,7 @@ The slice's flops are all in the clk domain. The trial netlist at ROWS = 2 had
 5,579, which needs 14 chains of at most 400, so SCAN_CHAINS = 14. With the
 compact tree adder the slice has 5,267 flops, about 376 a chain.
 
-The top's own logic has 4,540 flops in the release 1.1 synthesis: 4,534 scan
+The top's own logic has 4,540 flops in the release 1.2 synthesis: 4,534 scan
 flops, 200 of them in the pclk domain, and six reset synchronizer flops off
 the chains. It has 13 clk chains of 333 or 334 flops and one pclk chain, so
 TOP_SCAN_CHAINS = 14. The top's scan_in and scan_out are 8 x 14 + 14 = 126
@@ -840,8 +841,8 @@ that row is left out of the floorplan.
 
 The top adds a mesh on M8 (horizontal) and M9 (vertical) and joins it to the
 slices' M5 pins through via stacks. Sign-off draws each slice strap's current,
-2.4 mA at 37.9 mW for 23 straps a net, at the strap's midpoint, 57.43 um above
-the slice's lower edge. The whole load of a slice row therefore enters the
+1.9 mA at 37.9 mW for 29 straps a net (2.4 mA for 23 straps at the 5.4 um
+pitch), at the strap's midpoint, 57.43 um above the slice's lower edge. The whole load of a slice row therefore enters the
 grid along one line, and the two lines lie 126.9 um apart. The grid is laid
 out around them.
 
@@ -866,7 +867,8 @@ most of the top's own current, lies 17 to 41 um from the nearest row of them.
 The drop from a feed point to the worst slice strap splits into three parts.
 They are read off the current map of sign-off's solver, at sign-off's sheet
 and cut resistances and 37.9 mW a slice, for the previous grid (M8 1.6 um at
-6.4 um, three-cut stacks, M9 1.6 um) and for this one.
+6.4 um, three-cut stacks, M9 1.6 um) and for this one, both over slices with
+23 straps a net (the 5.4 um pitch).
 
 .. list-table::
    :header-rows: 1
@@ -918,9 +920,12 @@ draws each slice strap's current (the strap's midpoint), by the M5 run from
 there to the nearest stack, and by the stack and the mesh, and three grid
 revisions took it from 4.30% to 2.32%. The split therefore moved to what each
 level's grid gives, with at least 0.1 points kept in hand under each share on
-the final build. Release 1.1 keeps 0.1834 points at the top (2.3166%) and
-0.0994 at the slice (0.4006%), which meets the share and falls 0.0006 points
-short of that margin. The stated macro power, 3 mW for each 256x64 macro and 5 mW for each
+the final build. Release 1.1 kept 0.1834 points at the top (2.3166%) and
+0.0994 at the slice (0.4006%), 0.0006 points short of that margin at the
+slice, whose worst point lay halfway between two straps of the 5.4 um pitch.
+With the straps 4.32 um apart, release 1.2 keeps 0.2780 points at the slice
+(0.222%) and 0.5281 at the top (1.9719%), 2.19% in sum; each slice strap now
+carries less of the slice's current to the top's stacks. The stated macro power, 3 mW for each 256x64 macro and 5 mW for each
 256x128 macro, gives 3 x 3 + 2 x 5 = 19 mW a slice and 152 mW for the engine.
 Sign-off at the top takes instead the power of the slice's own
 sign-off run for each copy, 37.9 mW, of which the five macros draw 31.8 mW by

@@ -239,3 +239,36 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 beyond stock (704 of 1,458 windows over five draws)
      - 4,105
      - release (1.1)
+   * - slice-strap-trial
+     - 4e9b310 (working tree before the commit)
+     - spmv_slice and spmv_engine
+     - scratch clone, GDS at both levels, sign-off ir group of the slice alone
+     - +8.8 (slice, layout timer), +40.4 (top, layout timer)
+     - 0
+     - +10.0 (slice), +11.0 (top), layout timer
+     - 0 router violations
+     - not run
+     - same DEFs as release 1.2
+     - release (1.2, What changed)
+   * - release-1.2
+     - 4e9b310
+     - spmv_slice
+     - fresh clone, GDS, whole sign-off and release bars: PASS
+     - +29.0
+     - 0
+     - +10.5
+     - 0 router violations
+     - 0 beyond stock (86 of 156 windows over five draws)
+     - 4,778 (53.5%)
+     - release (1.2)
+   * - release-1.2
+     - 4e9b310
+     - spmv_engine
+     - fresh clone, GDS, whole sign-off and release bars: PASS; flat timing passes in every mode
+     - +58.3 (sign-off), +16.8 (flat)
+     - 0
+     - +10.8 (sign-off), +10.5 (flat)
+     - 0 router violations
+     - 0 beyond stock (707 of 1,458 windows over five draws)
+     - 4,191
+     - release (1.2)
