@@ -10,7 +10,7 @@ SLICE_LOGS := $(SLICE_DIR)/logs
 TOP_ONLY_RTL := rtl/spmv_pkg.sv rtl/spmv_bist_ctrl.sv rtl/spmv_sync.sv rtl/spmv_reset_sync.sv \
 	$(wildcard rtl/spmv_engine*.sv rtl/spmv_dispatch*.sv rtl/spmv_collect*.sv rtl/spmv_apb*.sv rtl/spmv_handshake*.sv)
 SLICE_RTL ?= $(filter-out $(TOP_ONLY_RTL),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
-SLICE_SDC := constraints/spmv_slice.base.sdc constraints/spmv_slice.ports.sdc \
+SLICE_SDC := constraints/spmv_grade.sdc constraints/spmv_slice.base.sdc constraints/spmv_slice.ports.sdc \
 	constraints/spmv_slice.func.sdc constraints/spmv_slice.mbist.sdc constraints/spmv_slice.shift.sdc
 COMMON_TCL := flow/common/libraries.tcl flow/common/lefs.tcl flow/common/layout_setup.tcl flow/slice/settings.tcl
 

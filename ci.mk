@@ -55,25 +55,32 @@ ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-sli
 .PHONY: ci ci-model ci-function-slice ci-function-top ci-mutants ci-layout ci-equiv ci-floorplan \
 	ci-early-slice ci-early-top
 
-# sign-off of every level from a clean checkout: the slice to GDS and its whole run, the top to GDS and
-# its whole run (which needs the slice's), then the project's own checks; runs outside CI
-# each whole run records its figures in runs/signoff.csv, and the top's flow runs beside the slice's run
+# sign-off of every level and grade from a clean checkout: the slice to GDS and its whole runs, the top to GDS
+# and its whole runs (each of which needs the slice's run of its grade), then the project's own checks; runs
+# outside CI. One layout per level is judged at both grades, and each whole run records its figures in
+# runs/signoff.csv; with make -j2 the runs go two at a time
 SIGNOFF_CORES ?= 10
-signoff-slice: route-slice slice-views
-	$(SIGNOFF) run signoff/spmv_slice.toml -j $(SIGNOFF_CORES) --record
-signoff-top: signoff-slice route-top
-	$(SIGNOFF) run signoff/spmv_engine.toml -j $(SIGNOFF_CORES) --record
+SLICE_CONFIGS := spmv_slice spmv_slice_1ghz
+TOP_CONFIGS := spmv_engine spmv_engine_1ghz
+$(SLICE_CONFIGS:%=signoff-%): route-slice slice-views
+signoff-spmv_engine: signoff-spmv_slice route-top
+signoff-spmv_engine_1ghz: signoff-spmv_slice_1ghz route-top
+$(SLICE_CONFIGS:%=signoff-%) $(TOP_CONFIGS:%=signoff-%):
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_CORES) --record
+signoff-slice: $(SLICE_CONFIGS:%=signoff-%)
+signoff-top: $(TOP_CONFIGS:%=signoff-%)
 signoff: signoff-top
 	$(MAKE) own-checks
 
-# release bars on both levels, after make signoff and make handoff; nothing may be open
-# the top's run reads the slice's verdict from make signoff, so with make -j2 the two levels run side by side
+# release bars on both levels and grades, after make signoff and make handoff; nothing may be open
+# each top's run reads its slice's verdict from make signoff, so the runs may go side by side
 RELEASE_DIR := build/release
 RELEASE_CORES ?= $(SIGNOFF_CORES)
-release-slice:
-	$(SIGNOFF) run signoff/spmv_slice.toml -j $(RELEASE_CORES) --release --out $(RELEASE_DIR)/spmv_slice
-release-top:
-	$(SIGNOFF) run signoff/spmv_engine.toml -j $(RELEASE_CORES) --release --out $(RELEASE_DIR)/spmv_engine
+$(SLICE_CONFIGS:%=release-%) $(TOP_CONFIGS:%=release-%):
+	$(SIGNOFF) run signoff/$(@:release-%=%).toml -j $(RELEASE_CORES) --release --out $(RELEASE_DIR)/$(@:release-%=%)
+release-slice: $(SLICE_CONFIGS:%=release-%)
+release-top: $(TOP_CONFIGS:%=release-%)
 release: release-slice release-top
 
-.PHONY: signoff signoff-slice signoff-top release release-slice release-top
+.PHONY: signoff signoff-slice signoff-top release release-slice release-top \
+	$(SLICE_CONFIGS:%=signoff-%) $(TOP_CONFIGS:%=signoff-%) $(SLICE_CONFIGS:%=release-%) $(TOP_CONFIGS:%=release-%)

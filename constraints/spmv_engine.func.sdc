@@ -1,4 +1,5 @@
-set clock_period 1111
+source constraints/spmv_grade.sdc
+set clock_period $core_period
 set apb_period 5000
 source constraints/spmv_engine.base.sdc
 
@@ -15,7 +16,7 @@ source constraints/spmv_engine.ports.sdc
 # scan outputs carry the last flop of each chain and are sampled only in shift mode
 set_false_path -to [get_ports scan_out*]
 # scan inputs reach only the first flop of each chain, in the strip or in a slice, and are taken only in
-# shift mode, whose 10 ns period is nine core periods; the slice's view cannot see its scan enable held
+# shift mode, whose 10 ns period is at least nine core periods at either grade; the slice's view cannot see its scan enable held
 # low, so the paths from the port get those nine periods, and hold stays at the launching edge; the
 # testbench's random runs toggle every scan input with scan_en low and see no change in function
 set_multicycle_path -setup 9 -from [get_ports scan_in*]

@@ -1,3 +1,4 @@
+source constraints/spmv_grade.sdc
 set clock_period 10000
 set apb_period 10000
 source constraints/spmv_engine.base.sdc

@@ -1,4 +1,5 @@
-set clock_period 1111
+source constraints/spmv_grade.sdc
+set clock_period $core_period
 source constraints/spmv_slice.base.sdc
 
 # memory BIST mode

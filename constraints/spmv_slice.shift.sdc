@@ -1,3 +1,4 @@
+source constraints/spmv_grade.sdc
 set clock_period 10000
 source constraints/spmv_slice.base.sdc
 

@@ -6,7 +6,7 @@ TOP_REPORTS := $(TOP_DIR)/reports
 TOP_RTL ?= $(wildcard rtl/*_pkg.sv) \
 	$(filter-out %_pkg.sv rtl/spmv_slice.sv rtl/spmv_slice_%.sv,$(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/spmv_engine.func.sdc
-TOP_SDC_ALL ?= $(wildcard constraints/spmv_engine.*.sdc)
+TOP_SDC_ALL ?= constraints/spmv_grade.sdc $(wildcard constraints/spmv_engine.*.sdc)
 
 # slice views from the slice flow, where the abstract's recipe writes the timing views too
 SLICE_LEF ?= $(SLICE_DIR)/views/spmv_slice.lef

@@ -1,45 +1,17 @@
-include = "signoff/spmv_slice.limits.toml"
+include = ["signoff/spmv_slice.limits.toml", "signoff/spmv_slice.common.toml"]
 design = "designs/spmv_slice.json"
-patience = 2
-
-[files]
-synth = "build/flow/spmv_slice/1_synth.v"
-def = "build/flow/spmv_slice/final.def"
-gds = "build/flow/spmv_slice/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/spmv_slice.func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/spmv_slice.mbist.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/spmv_slice.shift.sdc"]
-
-# slice port budgets: every slice port is registered on the slice side, so
-# the top owns the wire from its column register and the slice keeps 711 ps
-# after an input and 511 ps before an output
-[[timing.port]]
-name = ["*"]
-modes = ["func", "mbist", "shift"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.6]
-driver = "BUFx4f_ASAP7_75t_R"
-load_ff = 8
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted by the layout flow after synthesis"
+vars = { CORE_PERIOD_PS = "1111" }
