@@ -61,8 +61,13 @@ $(TOP_DIR)/7_detail_place.odb $(TOP_DIR)/7_detail_place.def &: $(TOP_DIR)/7_deta
 SLICE_LIB_FF ?= $(SLICE_DIR)/views/spmv_slice_FF.lib
 $(SLICE_LIB_FF): $(SLICE_LEF) ;
 SLICE_GDS ?= $(SLICE_DIR)/final.gds
-TOP_CORNER_ENV := $(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS)" SLICE_LIB_SS=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF)
-TOP_LATE_TCL := flow/top/corners.tcl flow/top/clock_reports.tcl $(TOP_TCL) $(TOP_SDC_ALL) $(SLICE_LIB) $(SLICE_LIB_FF)
+SLICE_CLOCK_SS ?= $(SLICE_DIR)/views/spmv_slice_clock_SS.tcl
+SLICE_CLOCK_FF ?= $(SLICE_DIR)/views/spmv_slice_clock_FF.tcl
+$(SLICE_CLOCK_SS) $(SLICE_CLOCK_FF): $(SLICE_LEF) ;
+TOP_CORNER_ENV := $(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS)" SLICE_LIB_SS=$(SLICE_LIB) SLICE_LIB_FF=$(SLICE_LIB_FF) \
+	SLICE_CLOCK_SS=$(SLICE_CLOCK_SS) SLICE_CLOCK_FF=$(SLICE_CLOCK_FF)
+TOP_LATE_TCL := flow/top/corners.tcl flow/top/clock_reports.tcl $(TOP_TCL) $(TOP_SDC_ALL) $(SLICE_LIB) $(SLICE_LIB_FF) \
+	$(SLICE_CLOCK_SS) $(SLICE_CLOCK_FF)
 
 $(eval $(call stage_inputs,$(TOP_DIR)/8_cts,$(TOP_DIR)/7_detail_place.odb flow/top/cts.tcl flow/top/repair_modes.tcl $(TOP_LATE_TCL)))
 $(eval $(call stage_inputs,$(TOP_DIR)/9_route,$(TOP_DIR)/8_cts.odb flow/top/route.tcl flow/top/repair_modes.tcl $(TOP_LATE_TCL)))

@@ -106,10 +106,6 @@ set clock_leaf_size 32
 set clock_leaf_diameter 40
 set clock_buffer_distance 100
 set clock_skew_limit 25
-# the slice's own tree from its clock pin at SS and FF with the 5% derates, read off the routed slice:
-# mean of its registers, earliest early and latest late arrival, lowest and highest mean arrival; its
-# pins lead the strip's registers by the mean at SS
-set slice_tree {SS {185.5 164.1 207.4 178.2 192.3} FF {119.5 101.4 138.8 110.1 129.6}}
 set balance_tolerance 6
 set pad_limit 12
 set hold_margin 10
