@@ -3,7 +3,8 @@ Sparse matrix-vector engine specification
 =========================================
 
 The engine multiplies a bitmap-blocked sparse matrix by a dense vector. It is
-built in ASAP7 for a 0.9 GHz core clock (1.111 ns) as eight copies of one
+built in ASAP7 for a 0.9 GHz core clock (1.111 ns), and binned at a faster
+grade of 1.0 GHz (1.000 ns), as eight copies of one
 hardened slice, ``spmv_slice``, under a top level, ``spmv_engine``. Each slice
 works from resident descriptors, values and vector, and retires ROWS/4
 nonempty 4x4 blocks per cycle, one block every two cycles at the built value
@@ -545,7 +546,7 @@ Clocks, resets and modes
      - Domain
    * - clk
      - clk
-     - 1.111 ns
+     - 1.111 ns, or 1.000 ns at the 1.0 GHz grade
      - slices, dispatcher, collector, BIST controller
    * - pclk
      - pclk
@@ -575,6 +576,51 @@ Clocks, resets and modes
 
 Setup uncertainty is 35 ps and hold uncertainty 10 ps on all clocks, with 5%
 OCV. Setup is signed off at SS (0.63 V, 100 C) and hold also at FF.
+
+Speed grades
+------------
+
+One layout of each level is signed off at two core clock grades and the part
+is binned. The function, ports, outlines and every cycle count are the same
+at both. The tile network keeps the same share of the cycle on its side of
+each stream port, so the stream budgets scale with the period. APB stays on
+its own 200 MHz clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 0.9 GHz grade
+     - 1.0 GHz grade
+   * - sign-off configurations
+     - spmv_slice, spmv_engine
+     - spmv_slice_1ghz, spmv_engine_1ghz
+   * - clk in func and mbist
+     - 1.111 ns
+     - 1.000 ns
+   * - stream budgets, in and out (45% and 50% of the cycle)
+     - 500 ps, 555 ps
+     - 450 ps, 500 ps
+   * - crossing and reset bounds
+     - 1.111 ns
+     - 1.000 ns
+   * - pclk, scan shift, APB budgets
+     - 5.0 ns, 10.0 ns, 2.0 ns
+     - 5.0 ns, 10.0 ns, 2.0 ns
+   * - slice port budgets, in and out
+     - 400 ps, 600 ps
+     - 400 ps, 600 ps
+
+Every other target (corners, OCV, uncertainty, insertion, skew, SLVT share, IR
+shares, SRAM path slack, BIST cycles, scan, utilization, die area and
+throughput per cycle) is the same at both grades. The constraints are one set
+of files in which the grade sets the period, the stream budgets and the
+bounds that follow from the period, and each grade's sign-off runs its
+workload for power and drop at its own period. The slice's port budgets do
+not scale, because the top's route back over the upper row needs its 600 ps
+at either period. The layout is closed at 1.0 GHz, which covers the slower
+grade in setup and equals it in hold.
 
 rst_n and presetn assert asynchronously and are released through a
 synchronizer in their domain (``spmv_reset_sync``). The synchronizer flops
@@ -956,7 +1002,7 @@ keep at least 5 ps of hold slack at FF whether the clock is read as the mean
 over the top's own registers, over the registers on stream port paths, or over
 every register of the engine, so that a tile network which takes either of the
 other two readings still holds. The few picoseconds of delay that this adds
-cost nothing of the outputs' 555 ps budget.
+cost nothing of the outputs' budget.
 
 .. list-table::
    :header-rows: 1
@@ -965,9 +1011,12 @@ cost nothing of the outputs' 555 ps budget.
    * - Ports
      - Input delay
      - Output delay
-   * - s_axis\_\*, m_axis\_\*
+   * - s_axis\_\*, m_axis\_\* at 0.9 GHz
      - 500 ps
      - 555 ps
+   * - s_axis\_\*, m_axis\_\* at 1.0 GHz
+     - 450 ps
+     - 500 ps
    * - apb\_\*
      - 2.0 ns
      - 2.0 ns
@@ -979,9 +1028,10 @@ Every functional slice port is registered on the slice side, so each boundary
 path is a wire from the top's logic to a slice register, or from a slice
 register to the top's logic. The test inputs (section Scan) are the
 exception. The slice is constrained with 400 ps of input delay and 600 ps of output delay
-against the mean clock arrival. That leaves 711 ps inside the slice from an
-input pin to its register and 511 ps from a register to an output pin, both
-far more than a short wire needs. The top side then has the following budget
+against the mean clock arrival at both grades. That leaves 600 ps inside the
+slice from an input pin to its register and 400 ps from a register to an
+output pin at 1.0 GHz (711 and 511 ps at 0.9 GHz), both far more than a
+short wire needs. The top side then has the following budget
 for a path that starts or ends at a top register. Any logic on the top side of
 the path comes out of the wire budget.
 

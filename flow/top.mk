@@ -120,6 +120,19 @@ $(TOP_REPORTS)/spmv_engine_routed.png: $(TOP_DIR)/final.def flow/top/routed_pict
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/routed_picture.tcl \
 		> $(TOP_LOGS)/routed_picture.log 2>&1 || { tail -30 $(TOP_LOGS)/routed_picture.log; exit 1; }
 
+# setup at SS on the placed layouts (placement estimates) and on the trees routed globally, with the
+# failing endpoints and the SLVT share, of both levels at the grade that CORE_PERIOD_PS names
+STAGE_TIMING ?= $(FLOW_DIR)/stage_timing.txt
+stage-timing:
+	rm -f $(STAGE_TIMING)
+	for stage in 7_detail_place:placement 8_cts:global_routing; do \
+		$(call run_layout,flow/common/stage_timing.tcl,$(SLICE_LOGS)/stage_timing.log,STAGE_DB=$(SLICE_DIR)/$${stage%%:*}.odb STAGE_PARASITICS=$${stage##*:}) || exit 1; \
+		grep '^stage' $(SLICE_LOGS)/stage_timing.log >> $(STAGE_TIMING); \
+		$(call run_layout,flow/common/stage_timing.tcl,$(TOP_LOGS)/stage_timing.log,$(TOP_ENV) STAGE_DB=$(TOP_DIR)/$${stage%%:*}.odb STAGE_PARASITICS=$${stage##*:}) || exit 1; \
+		grep '^stage' $(TOP_LOGS)/stage_timing.log >> $(STAGE_TIMING); \
+	done
+	cat $(STAGE_TIMING)
+
 synth-top: $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/7_detail_place.odb $(TOP_REPORTS)/spmv_engine_placed.png
@@ -133,4 +146,4 @@ ir-top: $(TOP_REPORTS)/ir_drop.rpt
 clean-top:
 	rm -rf $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/*.spef $(TOP_DIR)/*.gds $(TOP_LOGS) $(TOP_REPORTS)
 
-.PHONY: synth-top floorplan-top place-top congestion-top cts-top eco-top route-top check-top ir-top clean-top
+.PHONY: stage-timing synth-top floorplan-top place-top congestion-top cts-top eco-top route-top check-top ir-top clean-top

@@ -43,6 +43,9 @@ set strap_offset 0.3
 set pin_edge_keepout 0.064
 
 # placement
+# cells are chosen by slack at the grade that the layout closes at (1.0 GHz): synthesis maps for that
+# period from RVT and LVT, and each repair sizes up and swaps RVT for LVT on the paths that miss it, while
+# SLVT stays in the clock tree and so under 1% of the level's cells
 set place_density 0.62
 set signal_layers M2-M5
 

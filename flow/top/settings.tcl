@@ -73,6 +73,9 @@ set supply_volts 0.7
 set slice_power 0.019
 
 # placement
+# cells are chosen by slack at the grade that the layout closes at (1.0 GHz): synthesis maps for that
+# period from RVT and LVT, and each repair sizes up and swaps RVT for LVT on the paths that miss it, while
+# SLVT stays in the clock tree and so under 1% of the level's cells
 # registers are found by their module's name in the flat netlist, and column region c takes the
 # column registers of slices c and c+4
 set place_density 0.6
