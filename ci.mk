@@ -50,10 +50,21 @@ ci-early-top: ci-layout | ci-function-top
 	$(SIGNOFF) run signoff/spmv_engine.toml --early $(TOP_DIR)/1_synth.v -j $(TOP_FUNCTION_CORES) \
 		--out $(CI_DIR)/spmv_engine.early
 
-ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-slice ci-early-top
+# the faster grade on the same netlists: its design description and testbench at 1.0 ns, and both levels'
+# early runs at that grade, once the 0.9 GHz early runs have freed their cores
+ci-grade-slice: ci-layout | ci-early-slice
+	$(SIGNOFF) run signoff/spmv_slice_1ghz.toml --early $(SLICE_DIR)/6_stitch.def -j $(SLICE_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_slice_1ghz.early
+ci-grade-top: ci-layout | ci-early-top
+	$(SIGNOFF) run signoff/spmv_engine_1ghz.toml --only lock,design,bench -j $(TOP_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_engine_1ghz.function
+	$(SIGNOFF) run signoff/spmv_engine_1ghz.toml --early $(TOP_DIR)/1_synth.v -j $(TOP_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_engine_1ghz.early
+
+ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-slice ci-early-top ci-grade-slice ci-grade-top
 
 .PHONY: ci ci-model ci-function-slice ci-function-top ci-mutants ci-layout ci-equiv ci-floorplan \
-	ci-early-slice ci-early-top
+	ci-early-slice ci-early-top ci-grade-slice ci-grade-top
 
 # sign-off of every level and grade from a clean checkout: the slice to GDS and its whole runs, the top to GDS
 # and its whole runs (each of which needs the slice's run of its grade), then the project's own checks; runs

@@ -8,7 +8,9 @@ specification. They worked concrete cases through it step by step and
 recomputed its budgets. Findings R1 to R11 came from the first review and C1
 to C5 from a second reading of the revised specification. T1 to T3 are faults
 that the top-level testbench found in the RTL and that changed the design or
-the specification. Each fix is now part of the Specification and the
+the specification. S1 to S8 came from a review of the plan for the
+1.0 GHz speed grade, its limits, the release 1.2 record and a sign-off run of
+release 1.2. Each fix is now part of the Specification and the
 Interface documents.
 
 Tests named below are runs of the top-level testbench (for example testbench
@@ -164,3 +166,64 @@ run hazards) or the project's own scripts.
        completes. A transfer may start in the first pclk cycle after presetn
        rises.
      - testbench run reset_pclk
+   * - S1
+     - The accumulator loop (u_accum.g_row[*], acc[28] to acc[6]) read +40.0 ps
+       at 1.111 ns, so -71 ps at 1.0 ns. The interleaved-accumulator fallback of
+       section Slice would change the FP32 summation order and the result
+       latency that the testbench holds.
+     - high
+     - The loop closes by cell choice, sizing and placement only, with the
+       RTL unchanged. Synthesis and repair at 1.0 ns give the slice +27.5 ps.
+     - sign-off of spmv_slice_1ghz (slack), flat timing at 1.0 GHz, and every
+       testbench run unchanged
+   * - S2
+     - u_slice0/res_data[66] into collector queue 0 read -42.7 ps at 1.0 ns,
+       mostly wire over the upper row. Scaling the slice's port budgets with
+       the period would cut the 600 ps that the top needs for that route.
+     - high
+     - The slice keeps 400 ps in and 600 ps out at both grades, and the top is
+       repaired at 1.0 ns.
+     - sign-off of spmv_engine_1ghz and the view check against flat timing
+   * - S3
+     - Sign-off runs the workload at the design description's period, so a
+       1.0 ns SDC against a 1.111 ns description fails power and leaves the
+       drop unjudged.
+     - high
+     - Each grade has its own design description with clk at its period.
+     - power and ir of spmv_slice_1ghz and spmv_engine_1ghz
+   * - S4
+     - Both slice grades judge one GDS, so without a named report the top
+       takes the newest slice run for its levels verdict and the slices'
+       power.
+     - medium
+     - Each engine configuration names its grade's slice run by its report, and
+       each grade's slice run goes before its top.
+     - levels and ir at the top of each grade
+   * - S5
+     - One SDC cannot serve both grades. The 0.9 GHz limits hold the stream
+       budgets to at least 500 and 555 ps, and a 1.0 GHz SDC with those
+       budgets reads m_axis_tready -52.7 ps.
+     - high
+     - One set of constraints in which the grade sets the period, the stream
+       budgets and the bounds that follow from the period.
+     - the sdc check of all four configurations
+   * - S6
+     - The run record held rows for the 0.9 GHz configurations only, and a
+       layout closed at 1.0 GHz moves their figures beyond 2%.
+     - medium
+     - Every recorded run covers all four configurations, and the record is
+       committed with the layout that it describes.
+     - the release bars of all four configurations
+   * - S7
+     - The crossing and reset bounds were written as 1111 ps, 11% over a
+       period at 1.0 GHz.
+     - medium
+     - The bounds follow the grade's core period in every mode.
+     - the sdc check's max_delays_ns at each grade
+   * - S8
+     - The scan and test port budgets must agree between the constraints and
+       the configuration in each mode at each grade.
+     - medium
+     - The grade's stream budgets apply to the stream, scan and test ports in
+       every mode, in the constraints and the configuration alike.
+     - the sdc check of spmv_engine_1ghz in func, mbist and shift

@@ -127,9 +127,9 @@ stage-timing:
 	rm -f $(STAGE_TIMING)
 	for stage in 7_detail_place:placement 8_cts:global_routing; do \
 		$(call run_layout,flow/common/stage_timing.tcl,$(SLICE_LOGS)/stage_timing.log,STAGE_DB=$(SLICE_DIR)/$${stage%%:*}.odb STAGE_PARASITICS=$${stage##*:}) || exit 1; \
-		grep '^stage' $(SLICE_LOGS)/stage_timing.log >> $(STAGE_TIMING); \
+		grep -E '^(stage|path)' $(SLICE_LOGS)/stage_timing.log >> $(STAGE_TIMING); \
 		$(call run_layout,flow/common/stage_timing.tcl,$(TOP_LOGS)/stage_timing.log,$(TOP_ENV) STAGE_DB=$(TOP_DIR)/$${stage%%:*}.odb STAGE_PARASITICS=$${stage##*:}) || exit 1; \
-		grep '^stage' $(TOP_LOGS)/stage_timing.log >> $(STAGE_TIMING); \
+		grep -E '^(stage|path)' $(TOP_LOGS)/stage_timing.log >> $(STAGE_TIMING); \
 	done
 	cat $(STAGE_TIMING)
 

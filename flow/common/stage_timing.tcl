@@ -46,3 +46,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "stage %s period %s ps: wns %.1f ps, tns %.1f ps, failing endpoints %d, slvt %d of %d cells (%.1f%%)" \
   $::env(STAGE_DB) $core_period [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $failing $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# worst endpoints with their startpoints
+foreach path_end [find_timing_paths -path_delay max -group_path_count 8 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  puts [format "path %.1f ps %s -> %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
