@@ -152,7 +152,7 @@ source flow/top/repair_modes.tcl
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 free_test_inputs
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 unset_dont_use [get_lib_cells */$trunk_pad_buffer]
 

@@ -58,7 +58,7 @@ foreach net [$block getNets] {
 # 4 to 6 ps worse than their views do
 global_route -start_incremental
 free_test_inputs
-repair_design
+repair_electrical
 foreach mode {mbist func} {
   read_mode $mode
   repair_timing -setup
