@@ -1,3 +1,16 @@
+# installed OpenROAD-flow-scripts
+# a clean shell has no FLOW_HOME, so the flow is looked for beside an openroad on PATH that lies in the
+# installation's own tools/install/OpenROAD/bin, then at /opt/orfs/flow, where the sign-off command looks too
+ifeq ($(strip $(FLOW_HOME)),)
+FLOW_HOME_CANDIDATES := $(patsubst %/tools/install/OpenROAD/bin/openroad,%/flow, \
+  $(filter %/tools/install/OpenROAD/bin/openroad,$(foreach dir,$(subst :, ,$(PATH)),$(wildcard $(dir)/openroad)))) /opt/orfs/flow
+FLOW_HOME := $(patsubst %/platforms/asap7,%,$(firstword $(wildcard $(FLOW_HOME_CANDIDATES:%=%/platforms/asap7))))
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7/lef),)
+$(error no asap7 platform of OpenROAD-flow-scripts found under FLOW_HOME ($(FLOW_HOME)); set FLOW_HOME to the flow folder)
+endif
+export FLOW_HOME
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
