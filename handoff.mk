@@ -1,11 +1,23 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_SLICE_RUN ?= build/signoff/spmv_slice
-HANDOFF_TOP_RUN ?= build/signoff/spmv_engine
 HANDOFF_LEFS = $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) $(SLICE_DIR)/views/spmv_slice.lef
-HANDOFF_BIST_FIGURE ?= --report $(HANDOFF_TOP_RUN)/report.json
 HANDOFF_MODES := func mbist shift
 HANDOFF_LEVELS := spmv_slice spmv_engine
+
+# speed grades: the core period in ps that the constraints take from CORE_PERIOD_PS, and the sign-off
+# configuration of each level; both grades judge the same layout, so only the constraints differ
+HANDOFF_GRADES := 0p9ghz 1p0ghz
+GRADE_PERIOD_0p9ghz := 1111
+GRADE_PERIOD_1p0ghz := 1000
+GRADE_CONFIG_0p9ghz = $(1)
+GRADE_CONFIG_1p0ghz = $(1)_1ghz
+grade_period = $(or $(GRADE_PERIOD_$(1)),$(error no speed grade $(1)))
+
+# the sign-off run of a level and grade, as make signoff or make release leaves it
+HANDOFF_SIGNOFF_DIR ?= build/signoff
+handoff_run = $(HANDOFF_SIGNOFF_DIR)/$(call GRADE_CONFIG_$(2),$(1))
+HANDOFF_BIST_FIGURE ?=
+bist_figure = $(or $(HANDOFF_BIST_FIGURE),--report $(call handoff_run,spmv_engine,$(1))/report.json)
 
 # run-time copies of the sequential libraries, with the clock gates' clock arc unconditional
 # OpenSTA passes no edge through an ICG whose ENA or SE is held at 1, so in scan shift the gated registers
@@ -20,74 +32,94 @@ $(TIMING_LIBS): $(TIMING_LIB_DIR)/%: $(LIB_DIR)/%
 		{ arc = 0; print }' \
 		$< > $@.new && mv $@.new $@
 
-# the constraints of one level, mode and corner with the clock reference resolved on its routed DEF and
-# the parasitics of that corner: level, mode, corner, output, DEF, SPEF, log
+# the constraints of one level, grade, mode and corner with the clock reference resolved on its routed DEF
+# and the parasitics of that corner: level, grade, mode, corner, output, DEF, SPEF, log
 # the layout tool lacks the timer's inner commands, with which the sign-off reads the parasitics and its
 # procedure finds the mean, so openroad resolves it as the sign-off does; the top reads the slice as a
 # block, by its abstract and the view of the corner
 constraint_libs = $(call timing_libs,$(LIBS_$(2))) $(CLOCK_LIBS_$(2)) $(MACRO_LIBS) $(if $(filter spmv_engine,$(1)),$(SLICE_DIR)/views/spmv_slice_$(2).lib)
 constraint_lefs = $(TECH_LEF) $(CELL_LEFS) $(CLOCK_LEF) $(MACRO_LEFS) $(if $(filter spmv_engine,$(1)),$(SLICE_DIR)/views/spmv_slice.lef)
-generate_constraints = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_OUTPUT=$(4) HANDOFF_DEF=$(strip $(5)) \
-	HANDOFF_SPEF=$(strip $(6)) HANDOFF_LIBS="$(call constraint_libs,$(1),$(3))" HANDOFF_LEFS="$(call constraint_lefs,$(1))" \
+generate_constraints = HANDOFF_LEVEL=$(1) HANDOFF_GRADE=$(2) CORE_PERIOD_PS=$(call grade_period,$(2)) HANDOFF_MODE=$(3) \
+	HANDOFF_CORNER=$(4) HANDOFF_OUTPUT=$(5) HANDOFF_DEF=$(strip $(6)) HANDOFF_SPEF=$(strip $(7)) \
+	HANDOFF_LIBS="$(call constraint_libs,$(1),$(4))" HANDOFF_LEFS="$(call constraint_lefs,$(1))" \
 	$(if $(filter spmv_engine,$(1)),HANDOFF_BLOCK_PINS='u_slice*/clk') \
-	openroad -no_splash -threads 1 -exit handoff/constraints.tcl > $(strip $(7)) 2>&1 || { tail -5 $(strip $(7)); exit 1; }
+	openroad -no_splash -threads 1 -exit handoff/constraints.tcl > $(strip $(8)) 2>&1 || { tail -5 $(strip $(8)); exit 1; }
 
-# one file for each level, mode and corner, named LEVEL.MODE.CORNER.sdc
-HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	$(HANDOFF_DIR)/$(level)/constraints/$(level).$(mode).$(corner).sdc)))
-handoff_run = $(if $(filter spmv_engine,$(1)),$(HANDOFF_TOP_RUN),$(HANDOFF_SLICE_RUN))
+# one file for each level, grade, mode and corner, named LEVEL.GRADE.MODE.CORNER.sdc
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/constraints/$(level).$(grade).$(mode).$(corner).sdc))))
 
 sdc_level = $(firstword $(subst /, ,$(1)))
-sdc_mode = $(word 2,$(subst ., ,$(notdir $(1))))
-sdc_corner = $(word 3,$(subst ., ,$(notdir $(1))))
+sdc_grade = $(word 2,$(subst ., ,$(notdir $(1))))
+sdc_mode = $(word 3,$(subst ., ,$(notdir $(1))))
+sdc_corner = $(word 4,$(subst ., ,$(notdir $(1))))
 
 $(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: handoff/constraints.tcl $(TIMING_LIBS)
 	@mkdir -p $(HANDOFF_DIR)/logs $(@D)
 	@echo "constraints $(notdir $@)"
-	@$(call generate_constraints,$(call sdc_level,$*),$(call sdc_mode,$*),$(call sdc_corner,$*),$@,\
-		$(FLOW_DIR)/$(call sdc_level,$*)/final.def,$(call handoff_run,$(call sdc_level,$*))/parasitics/$(call sdc_corner,$*).spef,\
+	@$(call generate_constraints,$(call sdc_level,$*),$(call sdc_grade,$*),$(call sdc_mode,$*),$(call sdc_corner,$*),$@,\
+		$(FLOW_DIR)/$(call sdc_level,$*)/final.def,\
+		$(call handoff_run,$(call sdc_level,$*),$(call sdc_grade,$*))/parasitics/$(call sdc_corner,$*).spef,\
 		$(HANDOFF_DIR)/logs/$(notdir $*).log)
 
-# one level: name, flow folder, sign-off run
-# the run must have judged exactly the routed DEF of the flow folder, so that nothing handed off comes
-# from another build; its netlist and parasitics are the ones the sign-off checks read
+# one level: name, flow folder
+# the run of every grade must have judged exactly the routed DEF of the flow folder, so that nothing handed
+# off comes from another build; the netlist and parasitics are copied from the first grade's run, and every
+# other grade's run must have written the same ones, but for the date in the SPEF header
+first_grade = $(firstword $(HANDOFF_GRADES))
+other_grades = $(wordlist 2,$(words $(HANDOFF_GRADES)),$(HANDOFF_GRADES))
 define handoff_level
-	@test -f $(3)/report.json || { echo "handoff: no sign-off run of $(1) in $(3)"; exit 1; }
-	@cmp -s $(3)/layout/final.def $(2)/final.def || \
-		{ echo "handoff: $(3) did not judge the routed database $(2)/final.def"; exit 1; }
+	@$(foreach grade,$(HANDOFF_GRADES),\
+		test -f $(call handoff_run,$(1),$(grade))/report.json || \
+			{ echo "handoff: no sign-off run of $(1) at $(grade) in $(call handoff_run,$(1),$(grade))"; exit 1; }; \
+		cmp -s $(call handoff_run,$(1),$(grade))/layout/final.def $(2)/final.def || \
+			{ echo "handoff: $(call handoff_run,$(1),$(grade)) did not judge the routed database $(2)/final.def"; exit 1; };)
 	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)/constraints
 	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(3)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(call handoff_run,$(1),$(first_grade))/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	for corner in $(HANDOFF_CORNERS); do \
-		cp $(3)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
+		cp $(call handoff_run,$(1),$(first_grade))/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
+	@$(foreach grade,$(other_grades),\
+		for file in layout/final.v $(HANDOFF_CORNERS:%=parasitics/%.spef); do \
+			diff -q -I '^\*DATE ' $(call handoff_run,$(1),$(first_grade))/$$file $(call handoff_run,$(1),$(grade))/$$file \
+				> /dev/null || \
+				{ echo "handoff: the runs of $(1) at $(first_grade) and $(grade) differ in $$file"; exit 1; }; \
+		done;)
 	$(MAKE) --no-print-directory -j$(THREADS) $(filter $(HANDOFF_DIR)/$(1)/%,$(HANDOFF_SDC))
-	python3 handoff/run_summary.py --level $(1) --report $(3)/report.json --database $(2)/final.def \
-		>> $(HANDOFF_DIR)/runs.txt
+	$(foreach grade,$(HANDOFF_GRADES),\
+		python3 handoff/run_summary.py --level $(1) --grade $(grade) --configuration $(call GRADE_CONFIG_$(grade),$(1)) \
+			--report $(call handoff_run,$(1),$(grade))/report.json --database $(2)/final.def >> $(HANDOFF_DIR)/runs.txt || exit 1;)
 endef
 
 handoff: route-slice slice-views route-top
 	$(MAKE) --no-print-directory handoff-views
 
+# the slice's Liberty views do not depend on the core period, so one set serves both grades; the scan map
+# comes from the DEF and the BIST map from the netlists, which the grades share, and the BIST cycles of each
+# grade's engine run are held against the map
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR) && rm -f $(HANDOFF_DIR)/runs.txt
-	$(call handoff_level,spmv_slice,$(SLICE_DIR),$(HANDOFF_SLICE_RUN))
+	$(call handoff_level,spmv_slice,$(SLICE_DIR))
 	cp $(SLICE_DIR)/views/spmv_slice.lef $(HANDOFF_DIR)/spmv_slice/
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(SLICE_DIR)/views/spmv_slice_$$corner.lib $(HANDOFF_DIR)/spmv_slice/ || exit 1; \
 	done
-	$(call handoff_level,spmv_engine,$(TOP_DIR),$(HANDOFF_TOP_RUN))
+	$(call handoff_level,spmv_engine,$(TOP_DIR))
 	@{ echo "# clock references and the clock arrival at the slice pins in ps, as printed by handoff/constraints.tcl"; \
 		cat $(foreach file,$(HANDOFF_SDC),$(HANDOFF_DIR)/logs/$(notdir $(file:.sdc=.log))) | grep -E '^(reference|arrival)'; } \
 		> $(HANDOFF_DIR)/clock_reference.tsv
 	python3 handoff/scan_map.py --lef $(HANDOFF_LEFS) \
-		--slice-def $(HANDOFF_SLICE_RUN)/layout/final.def --slice-map $(HANDOFF_DIR)/spmv_slice/spmv_slice_scan_map.csv \
-		--engine-def $(HANDOFF_TOP_RUN)/layout/final.def --engine-map $(HANDOFF_DIR)/spmv_engine/spmv_engine_scan_map.csv \
+		--slice-def $(SLICE_DIR)/final.def --slice-map $(HANDOFF_DIR)/spmv_slice/spmv_slice_scan_map.csv \
+		--engine-def $(TOP_DIR)/final.def --engine-map $(HANDOFF_DIR)/spmv_engine/spmv_engine_scan_map.csv \
 		> $(HANDOFF_DIR)/scan_maps.txt || { cat $(HANDOFF_DIR)/scan_maps.txt; exit 1; }
-	python3 handoff/bist_map.py --lef $(HANDOFF_LEFS) --slice-netlist $(HANDOFF_DIR)/spmv_slice/spmv_slice.v \
-		--engine-netlist $(HANDOFF_DIR)/spmv_engine/spmv_engine.v $(HANDOFF_BIST_FIGURE) \
-		--output $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_map.csv > $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt \
-		|| { cat $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt; exit 1; }
+	@rm -f $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt
+	@$(foreach grade,$(HANDOFF_GRADES),\
+		echo "speed grade $(grade)" >> $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt; \
+		python3 handoff/bist_map.py --lef $(HANDOFF_LEFS) --slice-netlist $(HANDOFF_DIR)/spmv_slice/spmv_slice.v \
+			--engine-netlist $(HANDOFF_DIR)/spmv_engine/spmv_engine.v $(call bist_figure,$(grade)) \
+			--output $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_map.csv >> $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt \
+			|| { cat $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt; exit 1; };)
 	@cat $(HANDOFF_DIR)/runs.txt $(HANDOFF_DIR)/scan_maps.txt $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt
 	$(MAKE) --no-print-directory check-handoff-constraints
 
@@ -103,23 +135,29 @@ test-handoff-builds:
 .PHONY: handoff handoff-views test-handoff test-handoff-builds
 
 # the hand-off constraints timed alone by plain sta on the handed-off netlist and parasitics, setup at SS
-# and hold at FF in every mode, against the figures of the sign-off run that judged the same database
+# and hold at FF in every grade and mode, against the figures of the grade's sign-off run on the same database
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/timing
 HANDOFF_CHECK_LEVELS ?= $(HANDOFF_LEVELS)
+HANDOFF_CHECK_GRADES ?= $(HANDOFF_GRADES)
 HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_CHECK_SDC_DIR ?=
 check_sdc_dir = $(or $(HANDOFF_CHECK_SDC_DIR),$(HANDOFF_DIR)/$(1)/constraints)
 check_libs_of = $(call timing_libs,$(LIBS_$(2))) $(CLOCK_LIBS_$(2)) $(MACRO_LIBS) $(if $(filter spmv_engine,$(1)),$(HANDOFF_DIR)/spmv_slice/spmv_slice_$(2).lib)
-timing_session = CHECK_LEVEL=$(1) CHECK_SIDE=$(3) CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-	CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(4).spef CHECK_SDC=$(call check_sdc_dir,$(1))/$(1).$(2).$(4).sdc \
-	CHECK_LIBS="$(call check_libs_of,$(1),$(4))" CHECK_RESULTS=$(HANDOFF_CHECK_DIR)/$(1).$(2).$(4).tsv \
-	sta -no_splash -no_init -threads $(THREADS) -exit handoff/timing_check.tcl > $(HANDOFF_CHECK_DIR)/$(1).$(2).$(4).log 2>&1
+check_name = $(1).$(2).$(3).$(5)
+timing_session = CHECK_LEVEL=$(1) CHECK_GRADE=$(2) CHECK_PERIOD=$(call grade_period,$(2)) CHECK_SIDE=$(4) \
+	CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(5).spef \
+	CHECK_SDC=$(call check_sdc_dir,$(1))/$(check_name).sdc CHECK_LIBS="$(call check_libs_of,$(1),$(5))" \
+	CHECK_RESULTS=$(HANDOFF_CHECK_DIR)/$(check_name).tsv \
+	sta -no_splash -no_init -threads $(THREADS) -exit handoff/timing_check.tcl > $(HANDOFF_CHECK_DIR)/$(check_name).log 2>&1
 
 check-handoff-constraints: $(TIMING_LIBS)
 	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
-	@$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_CHECK_MODES),\
-		$(call timing_session,$(level),$(mode),setup,SS) || true; $(call timing_session,$(level),$(mode),hold,FF) || true;))
-	@python3 handoff/compare_timing.py $(foreach level,$(HANDOFF_CHECK_LEVELS),--level $(level) $(call handoff_run,$(level))/report.json) \
+	@$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach grade,$(HANDOFF_CHECK_GRADES),$(foreach mode,$(HANDOFF_CHECK_MODES),\
+		$(call timing_session,$(level),$(grade),$(mode),setup,SS) || true; \
+		$(call timing_session,$(level),$(grade),$(mode),hold,FF) || true;)))
+	@python3 handoff/compare_timing.py \
+		$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach grade,$(HANDOFF_CHECK_GRADES),\
+			--run $(level) $(grade) $(call handoff_run,$(level),$(grade))/report.json)) \
 		--dir $(HANDOFF_CHECK_DIR) --modes $(HANDOFF_CHECK_MODES) > $(HANDOFF_CHECK_DIR)/summary.txt; \
 		status=$$?; cat $(HANDOFF_CHECK_DIR)/summary.txt; exit $$status
 

@@ -43,26 +43,26 @@ def signoff_slack(figures, check, mode, corner):
 
 def main():
     parser = argparse.ArgumentParser(description="hand-off constraints timed alone against the sign-off's figures")
-    parser.add_argument("--level", action="append", nargs=2, metavar=("NAME", "REPORT"), required=True)
+    parser.add_argument("--run", action="append", nargs=3, metavar=("LEVEL", "GRADE", "REPORT"), required=True)
     parser.add_argument("--dir", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     args = parser.parse_args()
 
     failures = 0
-    print(f"{'level':<12} {'mode':<6} {'check':<10} {'alone':>9} {'sign-off':>9} {'apart':>7}")
-    for level, report in args.level:
+    print(f"{'level':<12} {'grade':<7} {'mode':<6} {'check':<10} {'alone':>9} {'sign-off':>9} {'apart':>7}")
+    for level, grade, report in args.run:
         try:
             with open(report) as file:
                 figures = json.load(file)["figures"]
         except (OSError, ValueError, KeyError) as error:
-            print(f"{level}: cannot read the sign-off report {report}: {error}")
+            print(f"{level} {grade}: cannot read the sign-off report {report}: {error}")
             failures += 1
             continue
         for mode in args.modes:
             for check, corner in CHECKS:
-                name = f"{level:<12} {mode:<6} {check + ' ' + corner:<10}"
+                name = f"{level:<12} {grade:<7} {mode:<6} {check + ' ' + corner:<10}"
                 try:
-                    alone = session_slack(os.path.join(args.dir, f"{level}.{mode}.{corner}.tsv"), check)
+                    alone = session_slack(os.path.join(args.dir, f"{level}.{grade}.{mode}.{corner}.tsv"), check)
                     signed = signoff_slack(figures, check, mode, corner)
                 except ResultError as error:
                     print(f"{name} FAIL {error}")

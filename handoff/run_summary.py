@@ -18,6 +18,8 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser(description="one line on the database and the sign-off run behind a level's views")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--grade", required=True)
+    parser.add_argument("--configuration", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--database", required=True)
     args = parser.parse_args()
@@ -26,13 +28,20 @@ def main():
         with open(args.report) as file:
             report = json.load(file)
         verdict = report["verdict"]
+        name = report["name"]
         database = digest(args.database)
     except (OSError, ValueError, KeyError) as error:
-        print(f"handoff: cannot read the sign-off run of {args.level}: {error}", file=sys.stderr)
+        print(f"handoff: cannot read the sign-off run of {args.level} at {args.grade}: {error}", file=sys.stderr)
+        return 1
+
+    # both grades judge the same DEF, so only the configuration's name tells their runs apart
+    if name != args.configuration:
+        print(f"handoff: the run in {os.path.dirname(args.report)} is of {name}, not of {args.configuration}, "
+              f"which judges {args.level} at {args.grade}", file=sys.stderr)
         return 1
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    print(f"{args.level}: database {args.database} (sha256 {database}), sign-off run {os.path.dirname(args.report)}, "
-          f"verdict {verdict}, views made at commit {commit or 'unknown'}")
+    print(f"{args.level} {args.grade}: database {args.database} (sha256 {database}), sign-off run "
+          f"{os.path.dirname(args.report)} of {name}, verdict {verdict}, views made at commit {commit or 'unknown'}")
     return 0
 
 

@@ -16,7 +16,7 @@ foreach name {CHECK_NETLIST CHECK_SPEF CHECK_SDC} {
 set file [open $::env(CHECK_SDC)]
 set text [read $file]
 close $file
-foreach pattern {{(^|\n)\s*source\s} at_mean_arrival mean_clock_arrival /opt/signoff} {
+foreach pattern {{(^|\n)\s*source\s} at_mean_arrival mean_clock_arrival /opt/signoff ::env} {
   if {[regexp -- $pattern $text]} {
     result refused "$::env(CHECK_SDC) matches '$pattern'"
     exit 1
@@ -24,6 +24,13 @@ foreach pattern {{(^|\n)\s*source\s} at_mean_arrival mean_clock_arrival /opt/sig
 }
 if {![regexp -- {-reference_pin} $text]} {
   result refused "$::env(CHECK_SDC) has no reference pin"
+  exit 1
+}
+
+# the grade that the file states must be the one it is checked at
+set grade "# speed grade $::env(CHECK_GRADE): core period $::env(CHECK_PERIOD) ps"
+if {[lsearch -exact [split $text \n] $grade] < 0} {
+  result refused "$::env(CHECK_SDC) does not state '$grade'"
   exit 1
 }
 result constraints $::env(CHECK_SDC)

@@ -273,20 +273,32 @@ class HandoffMaps(unittest.TestCase):
 # the comparison of the hand-off constraints' own timing with the sign-off's figures
 class HandoffTiming(unittest.TestCase):
     FIGURES = {"setup_slack_func_SS_ns": 0.017878, "hold_slack_func_FF_ns": 0.011386}
+    FASTER = {"setup_slack_func_SS_ns": -0.093122, "hold_slack_func_FF_ns": 0.011386}
 
     def setUp(self):
         self.folder = tempfile.TemporaryDirectory()
         self.addCleanup(self.folder.cleanup)
 
-    def session(self, corner, text):
-        with open(os.path.join(self.folder.name, f"spmv_engine.func.{corner}.tsv"), "w") as file:
-            file.write("constraints\tspmv_engine.func.%s.sdc\n%s" % (corner, text))
+    def session(self, corner, text, grade="0p9ghz"):
+        name = f"spmv_engine.{grade}.func.{corner}"
+        with open(os.path.join(self.folder.name, f"{name}.tsv"), "w") as file:
+            file.write("constraints\t%s.sdc\n%s" % (name, text))
+
+    def report(self, name, figures):
+        path = os.path.join(self.folder.name, name)
+        with open(path, "w") as file:
+            json.dump({"verdict": "OPEN", "figures": figures}, file)
+        return path
 
     def compare(self, figures=None):
-        report = os.path.join(self.folder.name, "report.json")
-        with open(report, "w") as file:
-            json.dump({"verdict": "OPEN", "figures": self.FIGURES if figures is None else figures}, file)
-        return run("compare_timing.py", "--level", "spmv_engine", report, "--dir", self.folder.name, "--modes", "func")
+        report = self.report("report.json", self.FIGURES if figures is None else figures)
+        return run("compare_timing.py", "--run", "spmv_engine", "0p9ghz", report, "--dir", self.folder.name,
+                   "--modes", "func")
+
+    def compare_grades(self, slower, faster):
+        return run("compare_timing.py", "--run", "spmv_engine", "0p9ghz", self.report("slower.json", slower),
+                   "--run", "spmv_engine", "1p0ghz", self.report("faster.json", faster), "--dir", self.folder.name,
+                   "--modes", "func")
 
     def assertFails(self, outcome, text):
         status, output = outcome
@@ -312,8 +324,8 @@ class HandoffTiming(unittest.TestCase):
 
     def test_constraints_reading_the_sign_off_environment(self):
         self.session("SS", "setup\t17.9\ndone\n")
-        with open(os.path.join(self.folder.name, "spmv_engine.func.FF.tsv"), "w") as file:
-            file.write("refused\tspmv_engine.func.FF.sdc matches 'at_mean_arrival'\n")
+        with open(os.path.join(self.folder.name, "spmv_engine.0p9ghz.func.FF.tsv"), "w") as file:
+            file.write("refused\tspmv_engine.0p9ghz.func.FF.sdc matches 'at_mean_arrival'\n")
         self.assertFails(self.compare(), "refused")
 
     def test_session_stopped(self):
@@ -321,10 +333,62 @@ class HandoffTiming(unittest.TestCase):
         self.session("FF", "hold\t11.4\ndone\n")
         self.assertFails(self.compare(), "stopped early")
 
+    def test_both_grades(self):
+        for grade, setup in (("0p9ghz", "17.95"), ("1p0ghz", "-93.05")):
+            self.session("SS", f"setup\t{setup}\ndone\n", grade)
+            self.session("FF", "hold\t11.0\ndone\n", grade)
+        status, output = self.compare_grades(self.FIGURES, self.FASTER)
+        self.assertEqual(status, 0, output)
+        self.assertRegex(output, r"spmv_engine +1p0ghz +func +setup SS +-93.0 +-93.1 +\+0.07 ok")
+
+    def test_grades_crossed(self):
+        for grade, setup in (("0p9ghz", "17.95"), ("1p0ghz", "-93.05")):
+            self.session("SS", f"setup\t{setup}\ndone\n", grade)
+            self.session("FF", "hold\t11.0\ndone\n", grade)
+        self.assertFails(self.compare_grades(self.FASTER, self.FIGURES), "+111.07 FAIL")
+
+    def test_grade_without_sessions(self):
+        self.session("SS", "setup\t17.95\ndone\n")
+        self.session("FF", "hold\t11.0\ndone\n")
+        self.assertFails(self.compare_grades(self.FIGURES, self.FASTER), "spmv_engine.1p0ghz.func.SS.tsv")
+
     def test_figure_missing_from_the_report(self):
         self.session("SS", "setup\t17.9\ndone\n")
         self.session("FF", "hold\t11.4\ndone\n")
         self.assertFails(self.compare({"setup_slack_func_SS_ns": 0.017878}), "no figure hold_slack_func_FF_ns")
+
+
+# the line on each level's sign-off run at each grade
+class RunSummary(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.addCleanup(self.folder.cleanup)
+        self.database = os.path.join(self.folder.name, "final.def")
+        with open(self.database, "w") as file:
+            file.write("VERSION 5.8 ;\nDESIGN spmv_slice ;\nEND DESIGN\n")
+
+    def summary(self, report, grade, configuration):
+        path = os.path.join(self.folder.name, "report.json")
+        with open(path, "w") as file:
+            json.dump(report, file)
+        return run("run_summary.py", "--level", "spmv_slice", "--grade", grade, "--configuration", configuration,
+                   "--report", path, "--database", self.database)
+
+    def test_run_of_the_grade(self):
+        status, output = self.summary({"name": "spmv_slice_1ghz", "verdict": "OPEN"}, "1p0ghz", "spmv_slice_1ghz")
+        self.assertEqual(status, 0, output)
+        self.assertIn("spmv_slice 1p0ghz: database", output)
+        self.assertIn("of spmv_slice_1ghz, verdict OPEN", output)
+
+    def test_run_of_the_other_grade(self):
+        status, output = self.summary({"name": "spmv_slice_1ghz", "verdict": "PASS"}, "0p9ghz", "spmv_slice")
+        self.assertNotEqual(status, 0, output)
+        self.assertIn("is of spmv_slice_1ghz, not of spmv_slice", output)
+
+    def test_report_without_a_verdict(self):
+        status, output = self.summary({"name": "spmv_slice"}, "0p9ghz", "spmv_slice")
+        self.assertNotEqual(status, 0, output)
+        self.assertIn("cannot read the sign-off run of spmv_slice at 0p9ghz", output)
 
 
 if __name__ == "__main__":
