@@ -5,16 +5,50 @@ Sparse matrix-vector engine integration
 ``spmv_engine`` is delivered as one hard block for each compute tile of the
 accelerator. It holds eight copies of the hardened slice ``spmv_slice``
 (``u_slice0`` to ``u_slice7``, five SRAM macros each) under a north strip of
-its own logic, and it is built in ASAP7 for a 0.9 GHz core clock. The slice is
-also delivered on its own, as an abstract with timing views, because the top
-is timed and routed against it. Behaviour at the ports and registers is given
-in the Interface document, and the design in the Specification.
+its own logic, and it is built in ASAP7 in two speed grades of the core
+clock, 0.9 GHz and 1.0 GHz. The slice is also delivered on its own, as an
+abstract with timing views, because the top is timed and routed against it.
+Behaviour at the ports and registers is given in the Interface document, and
+the design in the Specification.
 
 Each figure below names the run that made it, from the table of runs in
 Runs. "Release run" means the run of release 1.2 (Runs, section Release
 1.2), in which both levels are at SIGNOFF PASS and pass the release bars.
 Figures that rest on the SRAM macros' typical-only view are estimates
 (section Estimated and unchecked items).
+
+
+Speed grades
+============
+
+The grades are specified in the Specification, section Speed grades. One
+layout per level serves both grades, so the GDS, abstract, Liberty views,
+netlist and parasitics are the same at both. Each grade has its own sign-off
+configurations and its own constraints, in which the grade sets the core
+period, the stream budgets and the bounds that follow from the period. The
+APB clock (5.0 ns), the scan shift period (10 ns), the APB budgets, the
+corners, the uncertainty and every other target are the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 40 24
+
+   * - Grade
+     - clk in func and mbist
+     - Sign-off configurations
+     - Name in hand-off files
+   * - 0.9 GHz
+     - 1.111 ns
+     - spmv_slice, spmv_engine
+     - 0p9ghz
+   * - 1.0 GHz
+     - 1.000 ns
+     - spmv_slice_1ghz, spmv_engine_1ghz
+     - 1p0ghz
+
+Release 1.2 was signed off at 0.9 GHz only, so the release-run figures below
+are of that grade. Clock insertion and clock references do not depend on the
+grade, because the period moves no clock arrival.
 
 
 Slice abstract
@@ -74,34 +108,57 @@ clk is the only clock pin. The slice tree is built from the pin with SLVT
 buffers and has about six levels. Each SRAM clock pin has a buffer of its
 own.
 
+The slice's views stage writes the slice's own tree at each corner into
+views/spmv_slice_clock_CORNER.tcl of the slice build, and the top's clock
+balancing reads it from there. Each file gives, for the rising clk edge with
+the 5% derates, the mean arrival over the slice's registers, the earliest early
+and latest late arrival, and the lowest and highest mean arrival of one
+register. The same figures hold at both grades.
+
+.. Quoted from build/flow/spmv_slice/views/spmv_slice_clock_{SS,TT,FF}.tcl.
+   Copy the five figures of each corner again from those files whenever the
+   slice is rebuilt for hand-off.
+
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 28 14 14 14 15 15
 
    * - Insertion from the clk pin to the registers, 5% derates (ps)
      - mean
      - earliest
      - latest
+     - lowest mean
+     - highest mean
    * - SS
-     - 185.5
-     - 164.1
-     - 207.4
+     - 168.4
+     - 148.2
+     - 188.8
+     - 163.1
+     - 175.8
+   * - TT
+     - 131.2
+     - 112.6
+     - 150.7
+     - 123.1
+     - 140.4
    * - FF
-     - 119.5
-     - 101.4
-     - 138.8
+     - 112.2
+     - 94.0
+     - 131.7
+     - 102.2
+     - 122.9
 
-These figures were read off the routed slice of run slice-route, and the
-top's clock balancing uses them. The slice's sign-off in the release run
-reports 222.3 ps of mean clock arrival at SS and 24.9 ps of skew.
+These figures are quoted as generated (5,272 registers) for the routed slice
+of the build at commit fbf796b, from the files named above. The
+slice's sign-off in the release run reports 222.3 ps of mean clock arrival at
+SS and 24.9 ps of skew.
 
 The top must bring the clock to each slice pin early by the slice's own
 insertion, so that the slice registers are clocked together with the top's
 registers. At SS the pin must lead the mean arrival at the top's port
-registers by 185.5 ps. Because no register may be reached later than 595 ps
-after the engine's corner pin, the late arrival at a slice pin must be at most
-595 - 207.4 = 387.6 ps after the corner pin at SS. The routed engine has its
-slice pins at 276 to 310 ps (mean of early and late, run top-route-2).
+registers by the mean of the table (168.4 ps). Because no register may be
+reached later than 595 ps after the engine's corner pin, the late arrival at a
+slice pin must be at most 595 - 188.8 = 406.2 ps after the corner pin at SS.
 
 Port budgets
 ------------
@@ -109,7 +166,7 @@ Port budgets
 Every functional slice port is registered on the slice side, so each boundary
 path is a wire between a top register and a slice register. The budgets are
 set against the mean clock arrival at the slice registers and are the same
-in every mode.
+in every mode and at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -124,14 +181,16 @@ in every mode.
      -
      - pays for the top's column register (about 105 ps derated), half the
        100 ps skew bound, and about 245 ps of repeated route down to a
-       lower-row pin. The slice keeps 711 ps to its port register, 676 ps
-       after the setup uncertainty.
+       lower-row pin. The slice keeps 711 ps to its port register at
+       0.9 GHz and 600 ps at 1.0 GHz, 676 and 565 ps after the setup
+       uncertainty.
    * - all outputs
      -
      - 0 to 600 ps
      - a slice output leaves a register through at most a buffer, so 600 ps
        are left to the top for the route back over the upper row (about
-       510 ps), its setup (about 40 ps) and half the skew bound
+       510 ps), its setup (about 40 ps) and half the skew bound, whatever
+       the period
 
 The modes differ only in what is held constant. In the functional mode
 scan_en and test_mode are 0 and the BIST select is off. In the memory BIST
@@ -227,7 +286,8 @@ to a root at the centre and branches with matched delay to the eight slice
 pins and to the strip's tree. The spine must treat the corner pin as a sink
 with an insertion delay inside the engine of 557.9 ps at SS (flat, with the
 5% derates, release run) and a limit of 595 ps. The skew across all
-registers of both levels is 63.5 ps against 100 ps (release run). pclk
+registers of both levels is 63.5 ps against 100 ps (release run). The
+insertion, the skew and their limits are the same at both grades. pclk
 enters on the north edge, beside the register file.
 
 Resets
@@ -268,38 +328,53 @@ as blocks. Every stream and APB port path starts or ends at a strip register,
 the tile network exchanges data only with those registers, and the sign-off
 holds the port registers within 30 ps of that mean. The slices' registers
 never see a port, so their later clock arrival does not move the budget. The
-minimum delay is 0 ps for hold.
+minimum delay is 0 ps for hold. The stream budgets are 45% of the core period
+in and 50% out at both grades, because the tile network keeps the same share
+of the cycle on its side. They apply in every mode, scan shift included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 38
+   :widths: 30 12 12 12 12 22
 
    * - Ports
-     - Input delay
-     - Output delay
-     - Modes
+     - Input, 0.9 GHz
+     - Output, 0.9 GHz
+     - Input, 1.0 GHz
+     - Output, 1.0 GHz
+     - Against
    * - s_axis\_\*, m_axis\_\*
      - 500 ps
      - 555 ps
-     - every mode, against clk
+     - 450 ps
+     - 500 ps
+     - clk
    * - apb\_\*
      - 2.0 ns
      - 2.0 ns
-     - every mode, against pclk
+     - 2.0 ns
+     - 2.0 ns
+     - pclk
    * - test_mode, scan_en, scan_in[124:0], scan_out[124:0]
      - 500 ps
      - 555 ps
-     - every mode, against clk
+     - 450 ps
+     - 500 ps
+     - clk
    * - scan_in[125], scan_out[125]
      - 2.0 ns
      - 2.0 ns
-     - every mode, against pclk, since that chain holds the pclk flops
-   * - rst_n, presetn
-     - asynchronous
-     -
-     - bounded at 1,111 ps to the synchronizers
+     - 2.0 ns
+     - 2.0 ns
+     - pclk, since that chain holds the pclk flops
 
-The reference pins and the means they stand for are the same in every mode.
+rst_n and presetn are asynchronous. Their paths to the reset synchronizers,
+and the paths between clk and pclk, are bounded by one core period of the
+grade (1,111 ps or 1,000 ps) in every mode.
+
+The reference pins and the means they stand for are the same in every mode
+and at both grades. The hand-off of the build at commit b93345b, from
+timing-only sign-off runs of all four configurations, printed the same pin,
+mean and slice-pin arrival for both grades in every mode and corner.
 Arrivals are taken midway between early and late, with the 5% derates. The
 figures below come from the release 1.2 build (release run, commit 4e9b310), as
 the constraint generator prints them (clock_reference.tsv of the hand-off).
@@ -451,8 +526,8 @@ together.
    loads in flight land. Results of finished jobs still leave on m_axis.
 #. The run then takes 2,584 clk cycles: 8 to settle, 2,560 accesses (10
    operations on each of 256 words) and 16 to drain the compares. That is
-   2.87 us at 0.9 GHz. Poll BIST_STATUS until bits 1:0 read done (2), or
-   aborted (3) after a clk reset.
+   2.87 us at 0.9 GHz and 2.58 us at 1.0 GHz. Poll BIST_STATUS until bits
+   1:0 read done (2), or aborted (3) after a clk reset.
 #. Read BIST_STATUS bit 8 (any macro failed), BIST_FAIL0 (0x018) and
    BIST_FAIL1 (0x01C). They are valid only while BIST_STATUS reads done.
 #. Reload descriptors, values and x, because every SRAM content is lost.
@@ -472,9 +547,12 @@ Power by mode
    * - Mode
      - Engine
      - Source
-   * - functional, workload
+   * - functional, workload, 0.9 GHz
      - 314.5 mW at TT
      - release run, estimate
+   * - functional, workload, 1.0 GHz
+     - not measured
+     -
    * - memory BIST
      - not measured
      -
@@ -492,9 +570,22 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views into build/handoff from the routed
-database of each level and the sign-off run that judged it. It stops if the
-sign-off run read another database than the routed one. The file runs.txt
-names, for each level, the database, the sign-off run and its verdict.
+database of each level and the sign-off runs of both grades that judged it
+(build/signoff/spmv_slice and spmv_engine at 0.9 GHz, spmv_slice_1ghz and
+spmv_engine_1ghz at 1.0 GHz). It stops if either run read another database
+than the routed one, if the two runs of a level differ in netlist or
+parasitics, or if a run is of another configuration than its grade's. The
+file runs.txt names, for each level and grade, the database, the sign-off run
+and its verdict.
+
+Only the constraints, the timing check and the BIST cycle check are made per
+grade. Their files carry the grade's name from section Speed grades
+(spmv_engine.1p0ghz.func.SS.sdc is the engine's 1.0 GHz constraints in the
+functional mode at SS). Every other file serves both grades. The slice's
+Liberty views do not depend on the period, because they hold delays and
+checks of the layout and no slack: views written from the constraints at
+1,111 ps and at 1,000 ps were the same byte for byte at SS, TT and FF (slice
+build of commit b93345b).
 
 .. list-table::
    :header-rows: 1
@@ -514,15 +605,16 @@ names, for each level, the database, the sign-off run and its verdict.
      - slice flow, GDS merge
    * - spmv_slice/spmv_slice.v
      - slice netlist, for flat timing and gate-level simulation
-     - sign-off run of the slice
+     - sign-off runs of the slice
    * - spmv_slice/spmv_slice\_{SS,TT,FF}.spef
      - slice parasitics for flat timing
-     - sign-off run of the slice
+     - sign-off runs of the slice
    * - spmv_slice/constraints
-     - slice constraints by mode and corner (spmv_slice.MODE.CORNER.sdc),
-       with the slice's own reference pin
-     - constraint generator, from the routed DEF and the sign-off run's
-       parasitics
+     - slice constraints by grade, mode and corner
+       (spmv_slice.GRADE.MODE.CORNER.sdc), with the slice's own reference
+       pin
+     - constraint generator, from the routed DEF and the grade's sign-off
+       run's parasitics
    * - spmv_slice/spmv_slice_scan_map.csv
      - the slice's 14 chains
      - scan map script, from the slice's routed DEF
@@ -531,14 +623,15 @@ names, for each level, the database, the sign-off run and its verdict.
      - top flow, GDS merge
    * - spmv_engine/spmv_engine.v
      - engine netlist with spmv_slice as a cell
-     - sign-off run of the engine
+     - sign-off runs of the engine
    * - spmv_engine/spmv_engine\_{SS,TT,FF}.spef
      - engine parasitics, slices as cells
-     - sign-off run of the engine
+     - sign-off runs of the engine
    * - spmv_engine/constraints
-     - engine constraints by mode and corner (spmv_engine.MODE.CORNER.sdc)
-     - constraint generator, from the routed DEF and the sign-off run's
-       parasitics
+     - engine constraints by grade, mode and corner
+       (spmv_engine.GRADE.MODE.CORNER.sdc)
+     - constraint generator, from the routed DEF and the grade's sign-off
+       run's parasitics
    * - spmv_engine/spmv_engine_scan_map.csv
      - all 126 chains with the slice each lies in
      - scan map script, from both routed DEFs
@@ -546,30 +639,39 @@ names, for each level, the database, the sign-off run and its verdict.
      - the 40 macros, their collars and fail bits
      - BIST map script, from both netlists and the register map
    * - spmv_engine/spmv_engine_bist_run.txt
-     - the March C- run and its cycle count against the testbench's
+     - the March C- run and its cycle count against the testbench's of each
+       grade's engine run
      - BIST map script
    * - clock_reference.tsv
      - the reference pins and means of both levels and the clock arrival at
-       each slice pin, by mode and corner
+       each slice pin, by grade, mode and corner
      - constraint generator
    * - timing/summary.txt
      - setup at SS and hold at FF of the hand-off constraints, timed alone,
-       against the sign-off run's figures
+       against the figures of the grade's sign-off run
      - hand-off timing check
 
 The SPEF of the three corners are one extraction, because the kit has one set
 of RC rules. The sign-off run writes them with its own via resistances, so
-they differ from the flow's own parasitics. Flat timing reads the engine's
-SPEF and each slice copy's with ``read_spef -path u_sliceN``.
+they differ from the flow's own parasitics. The runs of both grades extract
+the same files, and the hand-off copies those of the 0.9 GHz run. Flat timing
+reads the engine's SPEF and each slice copy's with ``read_spef -path
+u_sliceN``.
 
 Each constraint file stands alone, with the base and port constraints taken
-in and their comments kept, and reads no other file. The generator reads the routed DEF and the
-sign-off's parasitics of one corner in one session, as sign-off does, and
-stops on a layout without a clock tree or where it finds no reference pin. The
-hand-off timing check then reads the handed-off netlist, SPEF and constraints
-of each level in plain OpenSTA, with the cell and macro Liberty and, for the
-engine, the slice's view of the corner. It fails if setup at SS or hold at FF
-in any mode is missing or lies more than 1 ps from the sign-off run's figure.
+in and their comments kept, and reads no other file and no environment
+variable. The committed constraints take the grade from CORE_PERIOD_PS, so
+the generator writes the grade's values in its place (core_period and, at the
+engine, stream_input_delay and stream_output_delay), and the second line of
+each file states the grade and its core period. The generator reads the
+routed DEF and the sign-off's parasitics of one corner in one session, as
+sign-off does, and stops on a layout without a clock tree, at a period that is
+no grade's, or where it finds no reference pin. The hand-off timing check then
+reads the handed-off netlist, SPEF and constraints of each level and grade in
+plain OpenSTA, with the cell and macro Liberty and, for the engine, the
+slice's view of the corner. It refuses a file that reads the environment or
+states another grade, and fails if setup at SS or hold at FF in any mode is
+missing or lies more than 1 ps from the figure of the grade's sign-off run.
 OpenSTA passes no clock edge through an ICG whose enable or test enable is
 held at 1, which in scan shift would leave the slice's gated registers
 unclocked. The generator, this check and flat timing therefore read the kit's
@@ -587,6 +689,10 @@ is broken, mixes clocks, crosses a slice boundary or misses a scan flop.
 Estimated and unchecked items
 =============================
 
+- No build has been signed off at 1.0 GHz. The 1.0 GHz runs read for this
+  document are the timing-only sign-off runs of the build at commit b93345b
+  behind the hand-off check, which are not in the table of runs. Power and
+  static drop at 1.0 GHz have not been measured.
 - The SRAM macros have a typical-only timing view. They are derated by 10% in
   every mode and corner, and every SRAM path and power figure is an estimate.
 - The macros have no layout. DRC and LVS take them as black boxes from their
