@@ -86,10 +86,10 @@ define handoff_level
 				> /dev/null || \
 				{ echo "handoff: the runs of $(1) at $(first_grade) and $(grade) differ in $$file"; exit 1; }; \
 		done;)
-	$(MAKE) --no-print-directory -j$(THREADS) $(filter $(HANDOFF_DIR)/$(1)/%,$(HANDOFF_SDC))
 	$(foreach grade,$(HANDOFF_GRADES),\
 		python3 handoff/run_summary.py --level $(1) --grade $(grade) --configuration $(call GRADE_CONFIG_$(grade),$(1)) \
 			--report $(call handoff_run,$(1),$(grade))/report.json --database $(2)/final.def >> $(HANDOFF_DIR)/runs.txt || exit 1;)
+	$(MAKE) --no-print-directory -j$(THREADS) $(filter $(HANDOFF_DIR)/$(1)/%,$(HANDOFF_SDC))
 endef
 
 handoff: route-slice slice-views route-top
