@@ -3,7 +3,8 @@ set -u
 cd "$(dirname "$0")/../../.."
 
 build=build/bist/unit
-lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+# the installed flow, where the makefiles also look when FLOW_HOME is unset
+lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$build"
 failures=0
 
