@@ -36,82 +36,120 @@ CHECK_SLICE_NETLIST ?= build/flow/spmv_slice/final.v
 CHECK_SLICE_DEF ?= build/flow/spmv_slice/final.def
 CHECK_TOP_NETLIST ?= build/flow/spmv_engine/final.v
 CHECK_TOP_DEF ?= build/flow/spmv_engine/final.def
-# parasitics as sign-off extracted them, by level and corner, which the hand-off carries too; the router's
-# own extraction reads the wires some 8% heavier
-CHECK_PARASITICS ?= build/signoff
-check_spef = $(CHECK_PARASITICS)/$(1)/parasitics/$(2).spef
 CHECK_MODES ?= func mbist shift
 CHECK_EXTRA_SDC ?=
 check_libs = $(LIBS_$(1)) $(CLOCK_LIBS_$(1)) $(MACRO_LIBS)
 show_result = status=$$?; cat $(1); exit $$status
 
-# flat timing of the top with every slice copy, one session per mode and corner
+# speed grades by core period in ps, each judged on the same layout with its own sign-off runs
+CHECK_GRADES ?= 1111 1000
+grade_run_1111 :=
+grade_run_1000 := _1ghz
+$(foreach grade,$(CHECK_GRADES),$(if $(filter 1111 1000,$(grade)),,$(error no speed grade has a core period of $(grade) ps)))
+
+# parasitics as sign-off extracted them, by level, corner and grade, which the hand-off carries too; the
+# router's own extraction reads the wires some 8% heavier
+CHECK_PARASITICS ?= build/signoff
+check_spef = $(CHECK_PARASITICS)/$(1)$(grade_run_$(3))/parasitics/$(2).spef
+
+# results below a check's folder are filed by grade, then by mode and corner
+path_grade = $(firstword $(subst /, ,$(1)))
+path_mode = $(firstword $(subst _, ,$(basename $(notdir $(1)))))
+path_corner = $(word 2,$(subst _, ,$(basename $(notdir $(1)))))
+
+# flat timing of the top with every slice copy, one session per grade, mode and corner
 # the port budgets count from the top's own reference pin, resolved on its routed layout and the sign-off's
 # parasitics as for the hand-off, because the slices' later registers never see a port
+# OpenSTA's reading decides, as in sign-off. The layout tool times the same sessions beside it, and reads
+# gates whose inputs share a net slower, since it counts those inputs as switching together
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_REFERENCE_DEF ?= $(CHECK_TOP_DEF)
-FLAT_SDC := $(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,$(FLAT_DIR)/constraints/spmv_engine.$(mode).$(corner).sdc))
-flat_session = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_RESULTS=$(FLAT_DIR)/$(1)_$(2).tsv CHECK_LIBS="$(call timing_libs,$(call check_libs,$(2)))" \
-	CHECK_SDC=$(FLAT_DIR)/constraints/spmv_engine.$(1).$(2).sdc \
-	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(call check_spef,spmv_engine,$(2)) \
-	SLICE_SPEF=$(call check_spef,spmv_slice,$(2)) CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC)
+FLAT_SDC := $(foreach grade,$(CHECK_GRADES),$(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,\
+	$(FLAT_DIR)/$(grade)/constraints/spmv_engine.$(mode).$(corner).sdc)))
+FLAT_RESULTS := $(foreach grade,$(CHECK_GRADES),$(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,\
+	$(FLAT_DIR)/$(grade)/$(mode)_$(corner).sta.tsv $(FLAT_DIR)/$(grade)/$(mode)_$(corner).layout.tsv)))
+flat_session = CORE_PERIOD_PS=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULTS=$(4) \
+	CHECK_LIBS="$(call timing_libs,$(call check_libs,$(3)))" CHECK_SDC=$(FLAT_DIR)/$(1)/constraints/spmv_engine.$(2).$(3).sdc \
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(call check_spef,spmv_engine,$(3),$(1)) \
+	SLICE_SPEF=$(call check_spef,spmv_slice,$(3),$(1)) CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC)
 
-$(FLAT_SDC): $(FLAT_DIR)/constraints/%.sdc: handoff/constraints.tcl
+# the resolved constraints still read the grade from the environment, so every session names it too
+$(FLAT_DIR)/%.sdc: handoff/constraints.tcl
 	@mkdir -p $(@D)
-	@$(call generate_constraints,spmv_engine,$(call sdc_mode,$*),$(call sdc_corner,$*),$@,$(FLAT_REFERENCE_DEF),\
-		$(call check_spef,spmv_engine,$(call sdc_corner,$*)),$(@:.sdc=.log))
+	@CORE_PERIOD_PS=$(call path_grade,$*) $(call generate_constraints,spmv_engine,$(call sdc_mode,$*),$(call sdc_corner,$*),$@,\
+		$(FLAT_REFERENCE_DEF),$(call check_spef,spmv_engine,$(call sdc_corner,$*),$(call path_grade,$*)),$(@:.sdc=.log))
+
+$(FLAT_DIR)/%.sta.tsv:
+	@mkdir -p $(@D)
+	@$(call flat_session,$(call path_grade,$*),$(call path_mode,$*),$(call path_corner,$*),$@) \
+		sta -no_splash -no_init -threads 1 -exit checks/flat_timing.tcl > $(@:.tsv=.log) 2>&1 || true
+
+$(FLAT_DIR)/%.layout.tsv:
+	@mkdir -p $(@D)
+	@($(call run_layout,checks/flat_timing.tcl,$(@:.tsv=.log),\
+		$(call flat_session,$(call path_grade,$*),$(call path_mode,$*),$(call path_corner,$*),$@))) > /dev/null 2>&1 || true
 
 check-flat-timing: THREADS := 4
 check-flat-timing:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	@{ $(MAKE) --no-print-directory -j$(THREADS) $(TIMING_LIBS) && $(MAKE) --no-print-directory -j$(THREADS) $(FLAT_SDC); } \
+	@{ $(MAKE) --no-print-directory -j$(THREADS) $(TIMING_LIBS) && $(MAKE) --no-print-directory -k -j$(THREADS) $(FLAT_SDC); } \
 		> $(FLAT_DIR)/constraints.log 2>&1 || true
-	@$(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,\
-		($(call run_layout,checks/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log,$(call flat_session,$(mode),$(corner)))) \
-		> /dev/null 2>&1 || true;))
-	@python3 checks/timing_results.py flat --dir $(FLAT_DIR) --modes $(CHECK_MODES) > $(CHECKS_DIR)/flat_timing.txt; \
-		$(call show_result,$(CHECKS_DIR)/flat_timing.txt)
+	@$(MAKE) --no-print-directory -j$(THREADS) THREADS=1 $(FLAT_RESULTS) > $(FLAT_DIR)/sessions.log 2>&1 || true
+	@status=0; { $(foreach grade,$(CHECK_GRADES),python3 checks/timing_results.py flat --dir $(FLAT_DIR)/$(grade) \
+		--period $(grade) --modes $(CHECK_MODES) || status=1;) } > $(CHECKS_DIR)/flat_timing.txt; \
+		cat $(CHECKS_DIR)/flat_timing.txt; exit $$status
 
-# SRAM read paths of the slice with the collars in place
+# SRAM read paths of the slice with the collars in place, at each grade's period
 SRAM_DIR := $(CHECKS_DIR)/sram_paths
 
 check-sram-paths: THREADS := 4
 check-sram-paths:
 	@rm -rf $(SRAM_DIR) && mkdir -p $(SRAM_DIR)
-	@($(call run_layout,checks/sram_paths.tcl,$(SRAM_DIR)/func_SS.log,CHECK_RESULTS=$(SRAM_DIR)/func_SS.tsv \
-		CHECK_LIBS="$(call check_libs,SS)" SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(call check_spef,spmv_slice,SS) \
-		CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC))) > /dev/null 2>&1 || true
-	@python3 checks/timing_results.py sram --results $(SRAM_DIR)/func_SS.tsv > $(CHECKS_DIR)/sram_paths.txt; \
-		$(call show_result,$(CHECKS_DIR)/sram_paths.txt)
+	@$(foreach grade,$(CHECK_GRADES),($(call run_layout,checks/sram_paths.tcl,$(SRAM_DIR)/$(grade)_func_SS.log,\
+		CORE_PERIOD_PS=$(grade) CHECK_RESULTS=$(SRAM_DIR)/$(grade)_func_SS.tsv CHECK_LIBS="$(call check_libs,SS)" \
+		SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(call check_spef,spmv_slice,SS,$(grade)) \
+		CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC))) > /dev/null 2>&1 || true;)
+	@status=0; { $(foreach grade,$(CHECK_GRADES),python3 checks/timing_results.py sram --period $(grade) \
+		--results $(SRAM_DIR)/$(grade)_func_SS.tsv || status=1;) } > $(CHECKS_DIR)/sram_paths.txt; \
+		cat $(CHECKS_DIR)/sram_paths.txt; exit $$status
 
-# the slice's timing views against flat timing, port group by port group, for one slice copy in each row;
-# both sessions read sign-off's parasitics and the flat check's constraints, whose port budgets count from
-# the top's own reference pin, and the eight run side by side. The scan ports are compared in shift mode
-# alone, because in the functional modes the flat netlist carries the held scan enable into every scan
-# flop, which the view cannot see
+# the slice's timing views against flat timing in OpenSTA, port group by port group, for one slice copy in
+# each row; both sessions read sign-off's parasitics and the flat check's constraints, whose port budgets
+# count from the top's own reference pin. The scan ports are compared in shift mode alone, because in the
+# functional modes the flat netlist carries the held scan enable into every scan flop, which the view
+# cannot see
 VIEW_DIR := $(CHECKS_DIR)/view_agreement
 VIEW_SLICES := u_slice0 u_slice4
 VIEW_GROUPS_func := ld_* job_* res_* bist_* test_mode rst_n
 VIEW_GROUPS_shift := scan_*
-VIEW_SDC := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_DIR)/constraints/spmv_engine.$(mode).$(corner).sdc))
-view_session = CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULTS=$(VIEW_DIR)/$(1)_$(2)_$(3).tsv \
-	CHECK_LIBS="$(call timing_libs,$(call check_libs,$(3))) $(if $(filter view,$(1)),$(SLICE_DIR)/views/spmv_slice_$(3).lib)" \
+# constraints for the view sessions alone, with which the fault test makes the views read too well
+VIEW_EXTRA_SDC ?=
+VIEW_SESSIONS := $(foreach grade,$(CHECK_GRADES),$(foreach mode,func shift,$(foreach corner,SS FF,$(grade)/$(mode)_$(corner))))
+VIEW_SDC := $(foreach session,$(VIEW_SESSIONS),\
+	$(FLAT_DIR)/$(call path_grade,$(session))/constraints/spmv_engine.$(subst _,.,$(notdir $(session))).sdc)
+VIEW_RESULTS := $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/$(session).view.tsv $(VIEW_DIR)/$(session).flat.tsv)
+view_session = CORE_PERIOD_PS=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULTS=$(4) CHECK_VIEW=$(5) \
+	CHECK_LIBS="$(call timing_libs,$(call check_libs,$(3))) $(if $(filter view,$(5)),$(SLICE_DIR)/views/spmv_slice_$(3).lib)" \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
-	TOP_SPEF=$(call check_spef,spmv_engine,$(3)) SLICE_SPEF=$(call check_spef,spmv_slice,$(3)) \
-	CHECK_SDC=$(FLAT_DIR)/constraints/spmv_engine.$(2).$(3).sdc \
-	CHECK_GROUPS="$(VIEW_GROUPS_$(2))" CHECK_SLICES="$(VIEW_SLICES)"
+	TOP_SPEF=$(call check_spef,spmv_engine,$(3),$(1)) SLICE_SPEF=$(call check_spef,spmv_slice,$(3),$(1)) \
+	CHECK_SDC=$(FLAT_DIR)/$(1)/constraints/spmv_engine.$(2).$(3).sdc \
+	CHECK_GROUPS="$(VIEW_GROUPS_$(2))" CHECK_SLICES="$(VIEW_SLICES)" CHECK_EXTRA_SDC=$(if $(filter view,$(5)),$(VIEW_EXTRA_SDC))
 
-check-view-agreement: THREADS := 2
+$(VIEW_DIR)/%.tsv:
+	@mkdir -p $(@D)
+	@$(call view_session,$(call path_grade,$*),$(call path_mode,$*),$(call path_corner,$*),$@,$(subst .,,$(suffix $*))) \
+		sta -no_splash -no_init -threads 1 -exit checks/slice_ports.tcl > $(@:.tsv=.log) 2>&1 || true
+
+check-view-agreement: THREADS := 4
 check-view-agreement:
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
-	@{ $(MAKE) --no-print-directory -j4 $(TIMING_LIBS) && $(MAKE) --no-print-directory -j4 $(VIEW_SDC); } \
+	@{ $(MAKE) --no-print-directory -j$(THREADS) $(TIMING_LIBS) && $(MAKE) --no-print-directory -k -j$(THREADS) $(VIEW_SDC); } \
 		> $(VIEW_DIR)/constraints.log 2>&1 || true
-	@$(foreach view,view flat,$(foreach mode,func shift,$(foreach corner,SS FF,\
-		($(call run_layout,checks/slice_ports.tcl,$(VIEW_DIR)/$(view)_$(mode)_$(corner).log,$(call view_session,$(view),$(mode),$(corner)))) \
-		> /dev/null 2>&1 &))) wait
-	@python3 checks/view_agreement.py $(foreach mode,func shift,$(foreach corner,SS FF,--session $(mode) $(corner) \
-		$(VIEW_DIR)/view_$(mode)_$(corner).tsv $(VIEW_DIR)/flat_$(mode)_$(corner).tsv)) > $(CHECKS_DIR)/view_agreement.txt; \
-		$(call show_result,$(CHECKS_DIR)/view_agreement.txt)
+	@$(MAKE) --no-print-directory -j$(THREADS) $(VIEW_RESULTS) > $(VIEW_DIR)/sessions.log 2>&1 || true
+	@status=0; { $(foreach grade,$(CHECK_GRADES),python3 checks/view_agreement.py --period $(grade) \
+		$(foreach mode,func shift,$(foreach corner,SS FF,--session $(mode) $(corner) \
+		$(VIEW_DIR)/$(grade)/$(mode)_$(corner).view.tsv $(VIEW_DIR)/$(grade)/$(mode)_$(corner).flat.tsv)) || status=1;) } \
+		> $(CHECKS_DIR)/view_agreement.txt; cat $(CHECKS_DIR)/view_agreement.txt; exit $$status
 
 # SLVT share of each level's own cells
 check-vt-share:
@@ -172,24 +210,34 @@ check-four-state:
 		python3 checks/four_state.py --log $(FOUR_STATE_DIR)/run.log --status $$? > $(CHECKS_DIR)/four_state.txt; \
 		$(call show_result,$(CHECKS_DIR)/four_state.txt)
 
-# static IR drop of both levels from their sign-off runs, within each level's share
-IR_SLICE_REPORT ?= build/signoff/spmv_slice/report.json
-IR_TOP_REPORT ?= build/signoff/spmv_engine/report.json
+# static IR drop of both levels from their sign-off runs at each grade, each within its share with
+# IR_MARGIN points in hand, and their sum within the bound
+IR_SLICE_REPORT_1111 ?= build/signoff/spmv_slice/report.json
+IR_TOP_REPORT_1111 ?= build/signoff/spmv_engine/report.json
+IR_SLICE_REPORT_1000 ?= build/signoff/spmv_slice_1ghz/report.json
+IR_TOP_REPORT_1000 ?= build/signoff/spmv_engine_1ghz/report.json
+IR_MARGIN := 0.1
 
 check-ir-split:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 checks/ir_split.py --level spmv_slice $(IR_SLICE_REPORT) signoff/spmv_slice.limits.toml \
-		--level spmv_engine $(IR_TOP_REPORT) signoff/spmv_engine.limits.toml --total 3.0 \
-		> $(CHECKS_DIR)/ir_split.txt; $(call show_result,$(CHECKS_DIR)/ir_split.txt)
+	@status=0; { $(foreach grade,$(CHECK_GRADES),python3 checks/ir_split.py --period $(grade) \
+		--level spmv_slice $(IR_SLICE_REPORT_$(grade)) signoff/spmv_slice$(grade_run_$(grade)).limits.toml \
+		--level spmv_engine $(IR_TOP_REPORT_$(grade)) signoff/spmv_engine$(grade_run_$(grade)).limits.toml \
+		--total 3.0 --margin $(IR_MARGIN) || status=1;) } > $(CHECKS_DIR)/ir_split.txt; \
+		cat $(CHECKS_DIR)/ir_split.txt; exit $$status
 
-OWN_CHECKS := check-flat-timing check-view-agreement check-sram-paths check-vt-share check-routed-layout check-bist-cycles \
-	check-scan-shift check-four-state check-ir-split
+GRADED_CHECKS := check-flat-timing check-view-agreement check-sram-paths check-ir-split
+SHARED_CHECKS := check-vt-share check-routed-layout check-bist-cycles check-scan-shift check-four-state
+OWN_CHECKS := $(GRADED_CHECKS) $(SHARED_CHECKS)
+check_results = $(foreach target,$(1),$(CHECKS_DIR)/$(subst -,_,$(target:check-%=%)).txt)
 
 # every target above, run to the end even where one fails
+# both grades share one layout, netlist and RTL, so the checks that read nothing else run once for both
 own-checks:
 	@status=0; for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
-		cat $(foreach target,$(OWN_CHECKS),$(CHECKS_DIR)/$(subst -,_,$(target:check-%=%)).txt) \
-		> $(CHECKS_DIR)/own_checks.txt || status=1; exit $$status
+		{ cat $(call check_results,$(GRADED_CHECKS)) || status=1; \
+		sed -E 's/^(PASS|FAIL)  /&both grades /' $(call check_results,$(SHARED_CHECKS)) || status=1; } \
+		> $(CHECKS_DIR)/own_checks.txt; exit $$status
 
 .PHONY: check-flat-timing check-view-agreement check-sram-paths check-vt-share check-routed-layout check-bist-cycles check-scan-shift \
 	check-four-state check-ir-split own-checks

@@ -47,6 +47,12 @@ if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CHECK_EXTRA_SDC)
 }
 set_propagated_clock [all_clocks]
+result grade $::env(CORE_PERIOD_PS) [get_property [get_clocks clk] period]
+
+# analysis as the sign-off sets it
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 # slack
 if {$corner eq "SS"} {

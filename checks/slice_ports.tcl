@@ -25,8 +25,15 @@ if {$::env(CHECK_VIEW) eq "view"} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
+  read_sdc $::env(CHECK_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 result session $::env(CHECK_VIEW) $::env(CHECK_MODE) $corner
+result grade $::env(CORE_PERIOD_PS) [get_property [get_clocks clk] period]
 
 # worst slack through each port group of the chosen slice copies
 set side [expr {$corner eq "SS" ? "max" : "min"}]

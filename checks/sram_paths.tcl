@@ -26,6 +26,7 @@ if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CHECK_EXTRA_SDC)
 }
 set_propagated_clock [all_clocks]
+result grade $::env(CORE_PERIOD_PS) [get_property [get_clocks clk] period]
 
 # address and control into each macro, read data out of it
 proc worst {pins} {

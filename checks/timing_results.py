@@ -42,9 +42,38 @@ def number(entries, key, path):
         raise ResultError(f"no {key} in {path}")
 
 
+def grade_name(period):
+    return f"{1000.0 / period:.1f} GHz"
+
+
+def session(entries, path, period, mode):
+    # the session must have timed the grade that it is filed under; clk runs at the grade's period in every
+    # mode but scan shift
+    try:
+        grade, clock = (float(value) for value in entries["grade"][0][:2])
+    except (KeyError, ValueError):
+        raise ResultError(f"no grade in {path}")
+    if abs(grade - period) > 0.5:
+        raise ResultError(f"{path} was timed at the {grade_name(grade)} grade, expected {grade_name(period)}")
+    if mode != "shift" and abs(clock - period) > 0.5:
+        raise ResultError(f"clk period {clock:g} ps in {path}, expected {period:g} ps")
+    return entries
+
+
+def reading(directory, mode, corner, timer, period):
+    path = os.path.join(directory, f"{mode}_{corner}.{timer}.tsv")
+    return path, session(read_results(path), path, period, mode)
+
+
+def slack_figures(entries, check, path):
+    return number(entries, f"{check}_wns", path), number(entries, f"{check}_tns", path)
+
+
 def flat(args, report):
+    grade = grade_name(args.period)
+
     # both levels read, every slice copy with its own parasitics
-    first = os.path.join(args.dir, f"{args.modes[0]}_SS.tsv")
+    first = os.path.join(args.dir, f"{args.modes[0]}_SS.sta.tsv")
     try:
         if os.path.isfile(first):
             with open(first) as file:
@@ -60,78 +89,102 @@ def flat(args, report):
         if "spef_top" not in entries:
             problems.append("no top SPEF")
         netlist = entries["netlist"][0][0] if "netlist" in entries else "unknown"
-        report.line("flat inputs", not problems, "; ".join(problems) or
+        report.line(f"{grade} flat inputs", not problems, "; ".join(problems) or
                     f"top {netlist}, {SLICES} slices, SPEF of both levels")
     except ResultError as error:
-        report.line("flat inputs", False, str(error))
+        report.line(f"{grade} flat inputs", False, str(error))
 
-    # setup at the slow corner and hold at the fast one, for every mode
+    # setup at the slow corner and hold at the fast one, for every mode; OpenSTA's reading decides, and the
+    # layout tool's, which counts inputs on one net as switching together, stands beside it
     for corner, check in (("SS", "setup"), ("FF", "hold")):
         for mode in args.modes:
-            path = os.path.join(args.dir, f"{mode}_{corner}.tsv")
-            name = f"{check} {mode} {corner}"
+            name = f"{grade} {check} {mode} {corner}"
             try:
-                entries = read_results(path)
-                wns = number(entries, f"{check}_wns", path)
-                tns = number(entries, f"{check}_tns", path)
-                report.line(name, wns >= 0, f"WNS {wns:.1f} ps, TNS {tns:.1f} ps")
+                path, entries = reading(args.dir, mode, corner, "sta", args.period)
+                wns, tns = slack_figures(entries, check, path)
             except ResultError as error:
                 report.line(name, False, str(error))
+                continue
+            try:
+                path, entries = reading(args.dir, mode, corner, "layout", args.period)
+                layout_wns, layout_tns = slack_figures(entries, check, path)
+            except ResultError as error:
+                report.line(name, False, f"WNS {wns:.1f} ps, TNS {tns:.1f} ps; layout tool: {error}")
+                continue
+            report.line(name, wns >= 0, f"WNS {wns:.1f} ps, TNS {tns:.1f} ps; "
+                        f"layout tool WNS {layout_wns:.1f} ps, TNS {layout_tns:.1f} ps")
 
     # hold of the stream outputs at FF under each reading of the clock reference
     for mode in args.modes:
-        path = os.path.join(args.dir, f"{mode}_FF.tsv")
-        try:
-            entries = read_results(path)
-            if "reference" not in entries:
-                raise ResultError(f"no clk reference pin in the constraints of {path}")
-            reference = float(entries["reference"][0][1])
-            if "output_hold" not in entries:
-                raise ResultError(f"no stream output hold in {path}")
-            timed, port = float(entries["output_hold"][0][0]), entries["output_hold"][0][1]
-            means = {fields[0]: (float(fields[1]), int(fields[2])) for fields in entries.get("reading", [])}
-            unclocked = int(number(entries, "unclocked_registers", path))
-            if unclocked:
-                raise ResultError(f"{unclocked} clk registers without a clock arrival in {path}")
-        except (ResultError, IndexError, ValueError) as error:
-            report.line(f"stream hold {mode} FF", False, str(error))
+        readings = {}
+        for timer in ("sta", "layout"):
+            try:
+                path, entries = reading(args.dir, mode, "FF", timer, args.period)
+                readings[timer] = stream_hold(entries, path)
+            except (ResultError, IndexError, ValueError) as error:
+                readings[timer] = str(error)
+        if isinstance(readings["sta"], str):
+            report.line(f"{grade} stream hold {mode} FF", False, readings["sta"])
             continue
-        for reading, label in READINGS:
-            name = f"stream hold {mode} {reading}"
-            if reading not in means:
-                report.line(name, False, f"no mean over {label} in {path}")
+        for key, label in READINGS:
+            name = f"{grade} stream hold {mode} {key}"
+            if key not in readings["sta"]:
+                report.line(name, False, f"no mean over {label} in {mode}_FF.sta.tsv")
                 continue
-            mean, count = means[reading]
-            slack = timed - (mean - reference)
+            slack, text = readings["sta"][key]
+            layout = readings["layout"]
+            if isinstance(layout, str) or key not in layout:
+                problem = layout if isinstance(layout, str) else f"no mean over {label}"
+                report.line(name, False, f"{text}; layout tool: {problem}")
+                continue
             report.line(name, slack >= STREAM_HOLD_MARGIN,
-                        f"{slack:.1f} ps at {port}, mean over {label} ({count}) {mean:.1f} ps, "
-                        f"timed {timed:.1f} ps against the reference pin at {reference:.1f} ps, "
-                        f"margin {STREAM_HOLD_MARGIN:g} ps")
+                        f"{text}, margin {STREAM_HOLD_MARGIN:g} ps; layout tool {layout[key][0]:.1f} ps")
 
     # clock insertion and skew over every flop of both levels
-    path = os.path.join(args.dir, "func_SS.tsv")
     try:
-        entries = read_results(path)
+        path, entries = reading(args.dir, "func", "SS", "sta", args.period)
         sinks = int(number(entries, "clock_sinks", path))
         if sinks == 0:
             raise ResultError("no clk flop reached")
         latest, latest_pin = float(entries["insertion_max"][0][0]), entries["insertion_max"][0][1]
         earliest, earliest_pin = float(entries["insertion_min"][0][0]), entries["insertion_min"][0][1]
         unreached = entries.get("clock_unreached", [])
-        report.line("clock insertion", latest <= INSERTION_LIMIT and not unreached,
+        report.line(f"{grade} clock insertion", latest <= INSERTION_LIMIT and not unreached,
                     f"{latest:.1f} ps at {latest_pin} over {sinks} flops, limit {INSERTION_LIMIT:g} ps"
                     + (f", {len(unreached)} flops unreached" if unreached else ""))
         skew = latest - earliest
-        report.line("clock skew", skew <= SKEW_LIMIT and not unreached,
+        report.line(f"{grade} clock skew", skew <= SKEW_LIMIT and not unreached,
                     f"{skew:.1f} ps, earliest {earliest:.1f} ps at {earliest_pin}, limit {SKEW_LIMIT:g} ps")
     except (ResultError, KeyError, IndexError, ValueError) as error:
-        report.line("clock insertion", False, str(error))
-        report.line("clock skew", False, str(error))
+        report.line(f"{grade} clock insertion", False, str(error))
+        report.line(f"{grade} clock skew", False, str(error))
+
+
+def stream_hold(entries, path):
+    # slack of the worst stream output under each mean, timed against the reference pin
+    if "reference" not in entries:
+        raise ResultError(f"no clk reference pin in the constraints of {path}")
+    reference = float(entries["reference"][0][1])
+    if "output_hold" not in entries:
+        raise ResultError(f"no stream output hold in {path}")
+    timed, port = float(entries["output_hold"][0][0]), entries["output_hold"][0][1]
+    unclocked = int(number(entries, "unclocked_registers", path))
+    if unclocked:
+        raise ResultError(f"{unclocked} clk registers without a clock arrival in {path}")
+    found = {}
+    for fields in entries.get("reading", []):
+        key, mean, count = fields[0], float(fields[1]), int(fields[2])
+        label = dict(READINGS).get(key, key)
+        slack = timed - (mean - reference)
+        found[key] = (slack, f"{slack:.1f} ps at {port}, mean over {label} ({count}) {mean:.1f} ps, "
+                             f"timed {timed:.1f} ps against the reference pin at {reference:.1f} ps")
+    return found
 
 
 def sram(args, report):
+    name = f"{grade_name(args.period)} sram read paths"
     try:
-        entries = read_results(args.results)
+        entries = session(read_results(args.results), args.results, args.period, "func")
         count = int(number(entries, "macros", args.results))
         if count != MACROS:
             raise ResultError(f"{count} SRAM macros in the slice, expected {MACROS}")
@@ -142,11 +195,11 @@ def sram(args, report):
             for macro, slack, pin in entries[kind]:
                 if worst is None or float(slack) < worst[0]:
                     worst = (float(slack), pin)
-        report.line("sram read paths", worst[0] >= SRAM_SLACK_LIMIT,
+        report.line(name, worst[0] >= SRAM_SLACK_LIMIT,
                     f"{worst[0]:.1f} ps at {worst[1]}, limit {SRAM_SLACK_LIMIT:g} ps "
                     "(estimate, typical SRAM view derated 10%)")
     except (ResultError, ValueError) as error:
-        report.line("sram read paths", False, str(error))
+        report.line(name, False, str(error))
 
 
 def main():
@@ -155,8 +208,10 @@ def main():
     flat_parser = commands.add_parser("flat")
     flat_parser.add_argument("--dir", required=True)
     flat_parser.add_argument("--modes", nargs="+", required=True)
+    flat_parser.add_argument("--period", type=float, required=True)
     sram_parser = commands.add_parser("sram")
     sram_parser.add_argument("--results", required=True)
+    sram_parser.add_argument("--period", type=float, required=True)
     args = parser.parse_args()
 
     report = Report()

@@ -3,16 +3,15 @@ import argparse
 import sys
 
 from floorplan_targets import Report
-from timing_results import ResultError, read_results
+from timing_results import ResultError, grade_name, read_results, session
 
 # the view may read a slice port group at most this much better than flat timing does
 TOLERANCE = 3.0
 
 
-def slacks(path, mode, corner):
-    entries = read_results(path)
-    session = entries.get("session", [[]])[0]
-    if session[-2:] != [mode, corner]:
+def slacks(path, mode, corner, period):
+    entries = session(read_results(path), path, period, mode)
+    if entries.get("session", [[]])[0][-2:] != [mode, corner]:
         raise ResultError(f"{path} is not a session of {mode} at {corner}")
     found = {}
     for fields in entries.get("slack", []):
@@ -29,15 +28,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--session", action="append", nargs=4, metavar=("MODE", "CORNER", "VIEW", "FLAT"),
                         required=True)
+    parser.add_argument("--period", type=float, required=True)
     args = parser.parse_args()
 
     report = Report()
-    print(f"{'mode':<6} {'corner':<6} {'slice':<9} {'group':<10} {'dir':<6} {'view ps':>9} {'flat ps':>9} {'view-flat':>9}")
+    grade = grade_name(args.period)
+    print(f"{'grade':<8} {'mode':<6} {'corner':<6} {'slice':<9} {'group':<10} {'dir':<6} {'view ps':>9} {'flat ps':>9} {'view-flat':>9}")
     for mode, corner, view_path, flat_path in args.session:
-        name = f"views {mode} {corner}"
+        name = f"{grade} views {mode} {corner}"
         try:
-            view = slacks(view_path, mode, corner)
-            flat = slacks(flat_path, mode, corner)
+            view = slacks(view_path, mode, corner, args.period)
+            flat = slacks(flat_path, mode, corner, args.period)
         except (OSError, ResultError) as error:
             report.line(name, False, str(error))
             continue
@@ -54,7 +55,7 @@ def main():
                     report.line(name, False, f"{' '.join(key)} is unconstrained in one session only")
                 continue
             difference = view[key][0] - flat[key][0]
-            print(f"{mode:<6} {corner:<6} {key[0]:<9} {key[1]:<10} {key[2]:<6} {view[key][0]:9.2f} {flat[key][0]:9.2f} "
+            print(f"{grade:<8} {mode:<6} {corner:<6} {key[0]:<9} {key[1]:<10} {key[2]:<6} {view[key][0]:9.2f} {flat[key][0]:9.2f} "
                   f"{difference:9.2f}")
             if worst is None or difference > worst[0]:
                 worst = (difference, key)

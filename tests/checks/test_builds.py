@@ -30,12 +30,23 @@ class Perturbed(unittest.TestCase):
 
     def test_flat_timing_with_added_uncertainty(self):
         constraints = write("uncertainty.sdc", "set_clock_uncertainty -setup 1500 [get_clocks clk]\n")
-        self.assertFails(make("check-flat-timing", CHECK_MODES="func", CHECK_EXTRA_SDC=constraints),
-                         r"FAIL  setup func SS +WNS -")
+        self.assertFails(make("check-flat-timing", CHECK_GRADES="1000", CHECK_MODES="func", CHECK_EXTRA_SDC=constraints),
+                         r"FAIL  1\.0 GHz setup func SS +WNS -\d+\.\d ps, TNS -\d+\.\d ps; layout tool WNS -")
+
+    def test_flat_timing_without_the_grade_runs(self):
+        outcome = make("check-flat-timing", CHECK_GRADES="1111", CHECK_MODES="func", CHECK_PARASITICS=f"{WORK}/none")
+        self.assertFails(outcome, r"FAIL  0\.9 GHz flat inputs +missing \S+/none/spmv_slice/parasitics/SS\.spef")
 
     def test_sram_paths_with_added_uncertainty(self):
         constraints = write("uncertainty.sdc", "set_clock_uncertainty -setup 250 [get_clocks clk]\n")
-        self.assertFails(make("check-sram-paths", CHECK_EXTRA_SDC=constraints), r"FAIL  sram read paths")
+        self.assertFails(make("check-sram-paths", CHECK_GRADES="1000", CHECK_EXTRA_SDC=constraints),
+                         r"FAIL  1\.0 GHz sram read paths")
+
+    def test_view_agreement_with_a_relaxed_view(self):
+        # the view sessions alone lose the setup uncertainty, so the views read every group better than flat
+        constraints = write("no_uncertainty.sdc", "set_clock_uncertainty -setup 0 [get_clocks clk]\n")
+        self.assertFails(make("check-view-agreement", CHECK_GRADES="1000", VIEW_EXTRA_SDC=constraints),
+                         r"FAIL  1\.0 GHz views func SS +view at most \+\d+\.\d\d ps")
 
     def test_scan_shift_with_wrong_lengths(self):
         lengths = write("lengths.hex", "178\n" * 126)

@@ -40,45 +40,94 @@ class ResultScripts(unittest.TestCase):
     def test_slvt_share_missing_netlist(self):
         self.assertFails(run("vt_share.py", "--level", "spmv_slice", "build/none/final.v"), "missing")
 
+    def ir_report(self, name, drop, period=1.0):
+        return self.path(name, json.dumps({"figures": {"ir_drop_pct": drop, "period_clk_ns": period}, "not_run": []}))
+
+    def ir_split(self, *levels, period="1000", margin="0.1"):
+        arguments = []
+        for level in levels:
+            arguments += ["--level", *level]
+        return run("ir_split.py", *arguments, "--total", "3.0", "--margin", margin, "--period", period)
+
     def test_ir_drop_over_share(self):
-        slice_report = self.path("slice.json", json.dumps({"figures": {"ir_drop_pct": 0.6}, "not_run": []}))
-        top_report = self.path("top.json", json.dumps({"figures": {"ir_drop_pct": 1.5}, "not_run": []}))
-        self.assertFails(run("ir_split.py", "--level", "spmv_slice", slice_report, "signoff/spmv_slice.limits.toml",
-                             "--level", "spmv_engine", top_report, "signoff/spmv_engine.limits.toml", "--total", "3.0"),
-                         "0.6000%")
+        slice_report = self.ir_report("slice.json", 0.6)
+        top_report = self.ir_report("top.json", 1.5)
+        self.assertFails(self.ir_split(("spmv_slice", slice_report, "signoff/spmv_slice_1ghz.limits.toml"),
+                                       ("spmv_engine", top_report, "signoff/spmv_engine_1ghz.limits.toml")), "0.6000%")
+
+    def test_ir_drop_under_margin(self):
+        # inside the slice's share, but with less than 0.1 points in hand
+        slice_report = self.ir_report("slice.json", 0.45)
+        top_report = self.ir_report("top.json", 2.2)
+        outcome = self.ir_split(("spmv_slice", slice_report, "signoff/spmv_slice_1ghz.limits.toml"),
+                                ("spmv_engine", top_report, "signoff/spmv_engine_1ghz.limits.toml"))
+        self.assertFails(outcome, "FAIL  1.0 GHz ir drop spmv_slice")
+        self.assertIn("0.0500 points in hand", outcome[1])
+        self.assertIn("PASS  1.0 GHz ir drop spmv_engine", outcome[1])
 
     def test_ir_drop_sum_over_total(self):
-        slice_report = self.path("slice.json", json.dumps({"figures": {"ir_drop_pct": 0.45}, "not_run": []}))
-        top_report = self.path("top.json", json.dumps({"figures": {"ir_drop_pct": 2.6}, "not_run": []}))
-        self.assertFails(run("ir_split.py", "--level", "spmv_slice", slice_report, "0.5", "--level", "spmv_engine",
-                             top_report, "3.0", "--total", "3.0"), "3.0500%")
+        slice_report = self.ir_report("slice.json", 0.35)
+        top_report = self.ir_report("top.json", 2.7)
+        self.assertFails(self.ir_split(("spmv_slice", slice_report, "0.5"), ("spmv_engine", top_report, "3.0")),
+                         "3.0500%")
 
     def test_ir_drop_limits_without_share(self):
-        report = self.path("top.json", json.dumps({"figures": {"ir_drop_pct": 1.0}, "not_run": []}))
+        report = self.ir_report("top.json", 1.0)
         limits = self.path("top.limits.toml", "kind = \"block\"\n[limits]\ncells = 100\n")
-        self.assertFails(run("ir_split.py", "--level", "spmv_engine", report, limits, "--total", "3.0"), "no ir_drop_pct")
+        self.assertFails(self.ir_split(("spmv_engine", report, limits)), "no ir_drop_pct")
 
     def test_ir_drop_not_run(self):
         report = self.path("top.json", json.dumps({"figures": {}, "not_run": ["ir"]}))
-        self.assertFails(run("ir_split.py", "--level", "spmv_engine", report, "2.0", "--total", "3.0"), "did not run")
+        self.assertFails(self.ir_split(("spmv_engine", report, "2.5")), "did not run")
 
-    def ports(self, name, corner, slack, extra=""):
-        return self.path(name, f"session\tx\tfunc\t{corner}\nslack\tu_slice0\tres_*\toutput\t{slack}\ta -> b\n{extra}done\n")
+    def test_ir_drop_of_the_other_grade(self):
+        report = self.ir_report("top.json", 2.0, period=1.111)
+        self.assertFails(self.ir_split(("spmv_engine", report, "2.5")), "not the grade's 1 ns")
+
+    def test_ir_split_at_both_grades(self):
+        # the make target judges each grade on its own runs, and names the grade in each line
+        work = os.path.join(self.folder.name, "checks")
+        reports = {"IR_SLICE_REPORT_1111": self.ir_report("slice.json", 0.22, 1.111),
+                   "IR_TOP_REPORT_1111": self.ir_report("top.json", 2.3, 1.111),
+                   "IR_SLICE_REPORT_1000": self.ir_report("slice_1ghz.json", 0.25),
+                   "IR_TOP_REPORT_1000": self.ir_report("top_1ghz.json", 2.45)}
+        result = subprocess.run(["make", "--no-print-directory", "check-ir-split", f"CHECKS_DIR={work}",
+                                 *[f"{name}={path}" for name, path in reports.items()]],
+                                capture_output=True, text=True, cwd=ROOT)
+        self.assertFails((result.returncode, result.stdout), "FAIL  1.0 GHz ir drop spmv_engine")
+        self.assertIn("PASS  0.9 GHz ir drop spmv_engine", result.stdout)
+        self.assertIn("PASS  0.9 GHz ir drop sum", result.stdout)
+
+    def ports(self, name, corner, slack, extra="", period="1000.0"):
+        return self.path(name, f"session\tx\tfunc\t{corner}\ngrade\t{period}\t{period}\n"
+                               f"slack\tu_slice0\tres_*\toutput\t{slack}\ta -> b\n{extra}done\n")
+
+    def views(self, *sessions, period="1000"):
+        arguments = []
+        for session in sessions:
+            arguments += ["--session", *session]
+        return run("view_agreement.py", *arguments, "--period", period)
 
     def test_view_faster_than_flat(self):
         view = self.ports("view.tsv", "SS", "25.50")
         flat = self.ports("flat.tsv", "SS", "20.00")
-        self.assertFails(run("view_agreement.py", "--session", "func", "SS", view, flat), "+5.50 ps")
+        self.assertFails(self.views(("func", "SS", view, flat)), "FAIL  1.0 GHz views func SS")
+        self.assertFails(self.views(("func", "SS", view, flat)), "+5.50 ps")
 
     def test_view_agreement_group_in_one_session(self):
         view = self.ports("view.tsv", "FF", "10.00", "slack\tu_slice4\tld_*\tinput\t12.00\ta -> b\n")
         flat = self.ports("flat.tsv", "FF", "11.00")
-        self.assertFails(run("view_agreement.py", "--session", "func", "FF", view, flat), "one session only")
+        self.assertFails(self.views(("func", "FF", view, flat)), "one session only")
 
     def test_view_agreement_session_stopped(self):
         view = self.path("view.tsv", "session\tview\tfunc\tSS\n")
         flat = self.ports("flat.tsv", "SS", "11.00")
-        self.assertFails(run("view_agreement.py", "--session", "func", "SS", view, flat), "stopped early")
+        self.assertFails(self.views(("func", "SS", view, flat)), "stopped early")
+
+    def test_view_agreement_session_of_the_other_grade(self):
+        view = self.ports("view.tsv", "SS", "11.00", period="1111.0")
+        flat = self.ports("flat.tsv", "SS", "11.00", period="1111.0")
+        self.assertFails(self.views(("func", "SS", view, flat)), "timed at the 0.9 GHz grade, expected 1.0 GHz")
 
     def test_drc_windows_without_report(self):
         os.makedirs(os.path.join(self.folder.name, "run", "drc"))
@@ -99,67 +148,100 @@ class ResultScripts(unittest.TestCase):
         log = self.path("bist.log", "BENCH PASS\n")
         self.assertFails(run("bist_cycles.py", "--log", log), "readable")
 
+    COMMON = "netlist\tfinal.v\ngrade\t1000\t1000.0\nslices\t8\nspef_top\tfinal.spef\nspef_slices\t8\n"
+    CLOCK = "clock_sinks\t10\ninsertion_max\t560.0\ta/CLK\ninsertion_min\t500.0\tb/CLK\n"
+    HOLD = ("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t321.0\t46512\n"
+            "reading\ttop\t320.5\t14000\nreading\tport\t322.0\t900\noutput_hold\t54.0\tm_axis_tdata[3]\t133\n")
+
+    def flat_session(self, name, text, common=None):
+        self.path(name, (self.COMMON if common is None else common) + text + "done\n")
+
+    def flat(self, setup=("1.0", "1.0"), hold=("3.0", "3.0"), clock=CLOCK, hold_lines=(HOLD, HOLD), period="1000"):
+        # one OpenSTA and one layout tool session per corner, in func mode
+        for timer, setup_wns, hold_wns, lines in zip(("sta", "layout"), setup, hold, hold_lines):
+            self.flat_session(f"func_SS.{timer}.tsv", f"setup_wns\t{setup_wns}\nsetup_tns\t0.0\n" + clock)
+            self.flat_session(f"func_FF.{timer}.tsv", f"hold_wns\t{hold_wns}\nhold_tns\t0.0\n" + lines)
+        return run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func", "--period", period)
+
     def test_flat_timing_negative_slack(self):
-        folder = self.folder.name
-        common = "netlist\tfinal.v\nslices\t8\nspef_top\tfinal.spef\nspef_slices\t8\n"
-        self.path("func_SS.tsv", common + "setup_wns\t-12.5\nsetup_tns\t-40.0\nclock_sinks\t10\n"
-                  "insertion_max\t560.0\ta/CLK\ninsertion_min\t500.0\tb/CLK\ndone\n")
-        self.path("func_FF.tsv", common + "hold_wns\t3.0\nhold_tns\t0.0\ndone\n")
-        self.assertFails(run("timing_results.py", "flat", "--dir", folder, "--modes", "func"), "WNS -12.5 ps")
+        self.assertFails(self.flat(setup=("-12.5", "-20.0")), "FAIL  1.0 GHz setup func SS")
+        self.assertFails(self.flat(setup=("-12.5", "-20.0")), "WNS -12.5 ps")
+
+    def test_flat_timing_decided_by_opensta(self):
+        # the layout tool's slower reading is reported beside OpenSTA's, which decides
+        status, output = self.flat(setup=("4.0", "-14.6"))
+        self.assertEqual(status, 0, output)
+        self.assertIn("PASS  1.0 GHz setup func SS", output)
+        self.assertIn("layout tool WNS -14.6 ps", output)
+
+    def test_flat_timing_without_the_layout_reading(self):
+        self.flat()
+        os.remove(os.path.join(self.folder.name, "func_FF.layout.tsv"))
+        outcome = run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func", "--period", "1000")
+        self.assertFails(outcome, "FAIL  1.0 GHz hold func FF")
+        self.assertIn("layout tool: no results in", outcome[1])
+
+    def test_flat_timing_of_the_other_grade(self):
+        self.assertFails(self.flat(period="1111"), "was timed at the 1.0 GHz grade, expected 0.9 GHz")
+        self.assertFails(self.flat(period="1111"), "FAIL  0.9 GHz setup func SS")
+
+    def test_flat_timing_with_constraints_that_ignore_the_grade(self):
+        self.flat_session("func_SS.sta.tsv", "setup_wns\t1.0\nsetup_tns\t0.0\n" + self.CLOCK,
+                          common=self.COMMON.replace("grade\t1000\t1000.0", "grade\t1000\t1111.0"))
+        self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func", "--period", "1000"),
+                         "clk period 1111 ps")
 
     def test_flat_timing_session_stopped(self):
-        self.path("func_SS.tsv", "netlist\tfinal.v\nslices\t8\n")
-        self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func"),
+        self.path("func_SS.sta.tsv", "netlist\tfinal.v\nslices\t8\n")
+        self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func", "--period", "1000"),
                          "stopped early")
 
     def test_flat_timing_unreadable_line(self):
-        self.path("func_SS.tsv", "netlist\tfinal.v\n\tstray\ndone\n")
-        self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func"), "empty line")
+        self.path("func_SS.sta.tsv", "netlist\tfinal.v\n\tstray\ndone\n")
+        self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func", "--period", "1000"),
+                         "empty line")
 
     def test_clock_skew_over_limit(self):
-        common = "netlist\tfinal.v\nslices\t8\nspef_top\tfinal.spef\nspef_slices\t8\n"
-        self.path("func_SS.tsv", common + "setup_wns\t1.0\nsetup_tns\t0.0\nclock_sinks\t10\n"
-                  "insertion_max\t590.0\ta/CLK\ninsertion_min\t480.0\tb/CLK\ndone\n")
-        self.path("func_FF.tsv", common + "hold_wns\t3.0\nhold_tns\t0.0\ndone\n")
-        self.assertFails(run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func"),
-                         "110.0 ps")
-
-    def stream_hold(self, hold_lines):
-        common = "netlist\tfinal.v\nslices\t8\nspef_top\tfinal.spef\nspef_slices\t8\n"
-        self.path("func_SS.tsv", common + "setup_wns\t1.0\nsetup_tns\t0.0\nclock_sinks\t10\n"
-                  "insertion_max\t560.0\ta/CLK\ninsertion_min\t500.0\tb/CLK\ndone\n")
-        self.path("func_FF.tsv", common + "hold_wns\t3.0\nhold_tns\t0.0\n" + hold_lines + "done\n")
-        return run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func")
+        clock = "clock_sinks\t10\ninsertion_max\t590.0\ta/CLK\ninsertion_min\t480.0\tb/CLK\n"
+        self.assertFails(self.flat(clock=clock), "110.0 ps")
 
     def test_stream_hold_under_the_all_register_reading(self):
         # the flat mean lies 57 ps after the top's reference pin, which leaves -3 ps
-        outcome = self.stream_hold("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t377.0\t46512\n"
-                                   "reading\ttop\t320.5\t14000\nreading\tport\t322.0\t900\n"
-                                   "output_hold\t54.0\tm_axis_tdata[3]\t133\n")
-        self.assertFails(outcome, "stream hold func all")
+        lines = ("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t377.0\t46512\n"
+                 "reading\ttop\t320.5\t14000\nreading\tport\t322.0\t900\noutput_hold\t54.0\tm_axis_tdata[3]\t133\n")
+        outcome = self.flat(hold_lines=(lines, lines))
+        self.assertFails(outcome, "1.0 GHz stream hold func all")
         self.assertIn("-3.0 ps at m_axis_tdata[3]", outcome[1])
-        self.assertIn("PASS  stream hold func top", outcome[1])
+        self.assertIn("PASS  1.0 GHz stream hold func top", outcome[1])
 
     def test_stream_hold_without_a_reading(self):
-        outcome = self.stream_hold("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t321.0\t46512\n"
-                                   "output_hold\t54.0\tm_axis_tdata[3]\t133\n")
-        self.assertFails(outcome, "no mean over the port registers")
+        lines = ("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t321.0\t46512\n"
+                 "output_hold\t54.0\tm_axis_tdata[3]\t133\n")
+        self.assertFails(self.flat(hold_lines=(lines, self.HOLD)), "no mean over the port registers")
 
     def test_stream_hold_with_unclocked_registers(self):
-        outcome = self.stream_hold("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t2692\n"
-                                   "reading\tall\t321.0\t43820\nreading\ttop\t320.5\t4336\n"
-                                   "reading\tport\t322.0\t609\noutput_hold\t54.0\tm_axis_tdata[3]\t133\n")
-        self.assertFails(outcome, "2692 clk registers without a clock arrival")
+        lines = ("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t2692\n"
+                 "reading\tall\t321.0\t43820\nreading\ttop\t320.5\t4336\n"
+                 "reading\tport\t322.0\t609\noutput_hold\t54.0\tm_axis_tdata[3]\t133\n")
+        self.assertFails(self.flat(hold_lines=(lines, self.HOLD)), "2692 clk registers without a clock arrival")
 
     def test_stream_hold_without_the_reference_pin(self):
-        self.assertFails(self.stream_hold("output_hold\t54.0\tm_axis_tdata[3]\t133\n"), "no clk reference pin")
+        lines = "output_hold\t54.0\tm_axis_tdata[3]\t133\n"
+        self.assertFails(self.flat(hold_lines=(lines, lines)), "no clk reference pin")
+
+    def sram(self, slack, period="1000"):
+        lines = "grade\t1000\t1000.0\nmacros\t5\n"
+        for name in ("desc", "val0", "val1", "xbuf0", "xbuf1"):
+            lines += f"address\tu_{name}\t300.0\tu_{name}/addr_in[0]\ndata\tu_{name}\t{slack}\tu_{name}/rd_out[0]\n"
+        results = self.path("sram.tsv", lines + "done\n")
+        return run("timing_results.py", "sram", "--results", results, "--period", period)
 
     def test_sram_slack_under_margin(self):
-        lines = "macros\t5\n"
-        for name in ("desc", "val0", "val1", "xbuf0", "xbuf1"):
-            lines += f"address\tu_{name}\t300.0\tu_{name}/addr_in[0]\ndata\tu_{name}\t59.0\tu_{name}/rd_out[0]\n"
-        results = self.path("sram.tsv", lines + "done\n")
-        self.assertFails(run("timing_results.py", "sram", "--results", results), "59.0 ps")
+        self.assertFails(self.sram("59.0"), "FAIL  1.0 GHz sram read paths")
+        self.assertFails(self.sram("59.0"), "59.0 ps")
+
+    def test_sram_session_of_the_other_grade(self):
+        self.assertFails(self.sram("120.0", period="1111"), "timed at the 1.0 GHz grade")
 
     def test_layout_line_unreadable(self):
         layout = self.path("final.def", "")
