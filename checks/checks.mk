@@ -73,11 +73,15 @@ flat_session = CORE_PERIOD_PS=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESUL
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(call check_spef,spmv_engine,$(3),$(1)) \
 	SLICE_SPEF=$(call check_spef,spmv_slice,$(3),$(1)) CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC)
 
-# the resolved constraints still read the grade from the environment, so every session names it too
+# the constraints are resolved as for the hand-off, whose generator takes the grade by its name; the
+# files here are named MODE.CORNER below the grade's period, so their names are parsed here
+period_grade = $(if $(filter 1111,$(1)),0p9ghz,$(if $(filter 1000,$(1)),1p0ghz,$(error no speed grade has a core period of $(1) ps)))
+flat_sdc_mode = $(word 2,$(subst ., ,$(notdir $(1))))
+flat_sdc_corner = $(word 3,$(subst ., ,$(notdir $(1))))
 $(FLAT_DIR)/%.sdc: handoff/constraints.tcl
 	@mkdir -p $(@D)
-	@CORE_PERIOD_PS=$(call path_grade,$*) $(call generate_constraints,spmv_engine,$(call sdc_mode,$*),$(call sdc_corner,$*),$@,\
-		$(FLAT_REFERENCE_DEF),$(call check_spef,spmv_engine,$(call sdc_corner,$*),$(call path_grade,$*)),$(@:.sdc=.log))
+	@$(call generate_constraints,spmv_engine,$(call period_grade,$(call path_grade,$*)),$(call flat_sdc_mode,$*),$(call flat_sdc_corner,$*),$@,\
+		$(FLAT_REFERENCE_DEF),$(call check_spef,spmv_engine,$(call flat_sdc_corner,$*),$(call path_grade,$*)),$(@:.sdc=.log))
 
 $(FLAT_DIR)/%.sta.tsv:
 	@mkdir -p $(@D)
