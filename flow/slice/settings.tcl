@@ -68,7 +68,9 @@ set clock_leaf_size 48
 set clock_leaf_diameter 50
 set clock_buffer_distance 150
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
-set hold_margin 10
+# hold is repaired to 6 ps over the 10 ps uncertainty: at 10 ps the buffers took the routed slice to 54.2% of
+# its rows at 1.0 GHz, over its 54% target
+set hold_margin 6
 # hold repair alone may use the delay cells, which the bar on thin cells keeps from synthesis and the other
 # repairs; with buffer chains alone the tree and routing stages put in about 2,300 hold buffers
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
