@@ -61,7 +61,7 @@ free_test_inputs
 repair_electrical
 foreach mode {mbist func} {
   read_mode $mode
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
 }
 free_test_inputs
 

@@ -24,7 +24,7 @@ global_route -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbos
 estimate_parasitics -global_routing
 foreach mode {mbist func} {
   read_mode $mode
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
 }
 free_test_inputs
 repair_timing -hold -hold_margin $hold_margin

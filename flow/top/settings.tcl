@@ -122,6 +122,9 @@ set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L 
 
 # ECO on the routed top
 set eco_hold_margin 6
+# setup is repaired on global routes to 30 ps over the period, because detailed routing then took
+# some 50 ps from a BIST result path that crosses the upper slice row through a chain of repair buffers
+set setup_margin 30
 
 # utilization limits held by the floorplan check
 # the specification sets no utilization for the strip, so these only catch a strip that would not route
