@@ -272,3 +272,27 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 beyond stock (707 of 1,458 windows over five draws)
      - 4,191
      - release (1.2)
+   * - grade-candidate-1
+     - 8530c10
+     - spmv_slice and spmv_engine, both grades
+     - fresh clone, GDS, whole sign-off of all four configurations: PASS; own checks stopped (flat
+       and view constraints not generated) and the routed slice at 54.2% of its rows
+     - slice +27.5, top +38.0 (1.0 GHz sign-off)
+     - 0
+     - slice +12.0, top +11.2 (sign-off)
+     - 0 router violations
+     - 0 beyond stock (88 of 156 slice windows over five draws); top draws stopped
+     - 4,845 (slice, 54.2%)
+     - speed_grade
+   * - grade-candidate-2
+     - 8a7ac70
+     - spmv_slice and spmv_engine, both grades
+     - fresh clone, GDS, whole sign-off of both slices: PASS; the 1.0 GHz top failed setup in
+       func and mbist, and the runs were stopped
+     - slice +27.6, top -18.8 (1.0 GHz sign-off)
+     - -18.8 (top)
+     - slice +7.2 (sign-off)
+     - 0 router violations
+     - not drawn
+     - 4,822 (slice, 54.0%)
+     - speed_grade
