@@ -12,8 +12,9 @@ Behaviour at the ports and registers is given in the Interface document, and
 the design in the Specification.
 
 Each figure below names the run that made it, from the table of runs in
-Runs. "Release run" means the run of release 1.2 (Runs, section Release
-1.2), in which both levels are at SIGNOFF PASS and pass the release bars.
+Runs. "Release run" means the run of release 2.0 (Runs, section Release
+2.0, commit 833f051), in which both levels are at SIGNOFF PASS at both
+grades.
 Figures that rest on the SRAM macros' typical-only view are estimates
 (section Estimated and unchecked items).
 
@@ -130,35 +131,34 @@ register. The same figures hold at both grades.
      - lowest mean
      - highest mean
    * - SS
-     - 168.4
+     - 169.0
      - 148.2
-     - 188.8
-     - 163.1
-     - 175.8
+     - 190.1
+     - 163.2
+     - 177.0
    * - TT
-     - 131.2
-     - 112.6
-     - 150.7
-     - 123.1
-     - 140.4
-   * - FF
-     - 112.2
-     - 94.0
      - 131.7
-     - 102.2
-     - 122.9
+     - 112.6
+     - 151.6
+     - 123.1
+     - 141.4
+   * - FF
+     - 112.7
+     - 94.0
+     - 132.5
+     - 102.3
+     - 123.7
 
 These figures are quoted as generated (5,272 registers) for the routed slice
-of the build at commit fbf796b, from the files named above. The
-slice's sign-off in the release run reports 222.3 ps of mean clock arrival at
-SS and 24.9 ps of skew.
+of the release run, from the files named above. The slice's sign-off in the
+release run reports 183.2 ps of mean clock arrival at SS and 21.4 ps of skew.
 
 The top must bring the clock to each slice pin early by the slice's own
 insertion, so that the slice registers are clocked together with the top's
 registers. At SS the pin must lead the mean arrival at the top's port
-registers by the mean of the table (168.4 ps). Because no register may be
+registers by the mean of the table (169.0 ps). Because no register may be
 reached later than 595 ps after the engine's corner pin, the late arrival at a
-slice pin must be at most 595 - 188.8 = 406.2 ps after the corner pin at SS.
+slice pin must be at most 595 - 190.1 = 404.9 ps after the corner pin at SS.
 
 Port budgets
 ------------
@@ -209,11 +209,13 @@ therefore time the slice inputs from its own drivers.
 Power and static drop
 ---------------------
 
-The slice draws 37.9 mW at the workload (release run, estimate). Of this,
+The slice draws 37.8 mW at the workload at 0.9 GHz and 39.8 mW at 1.0 GHz
+(release run, estimate). Of this,
 the analysis of static drop takes 3 mW for each 256x64 macro and 5 mW for each
 256x128 macro, 19 mW in all. The 3% drop limit is shared out as 0.5% inside
 the slice and 2.5% in the top, because their drops add. The slice drops
-0.222% (release run), which leaves 0.278 points of its share in hand.
+0.293% at 0.9 GHz and 0.326% at 1.0 GHz (release run, worst of VDD and VSS),
+which leaves 0.174 points of its share in hand at the faster grade.
 
 
 Engine
@@ -284,9 +286,9 @@ The core clock enters at the southwest corner, where the tile's clock spine
 ends. A trunk placed by script runs along the channel between the slice rows
 to a root at the centre and branches with matched delay to the eight slice
 pins and to the strip's tree. The spine must treat the corner pin as a sink
-with an insertion delay inside the engine of 557.9 ps at SS (flat, with the
+with an insertion delay inside the engine of 523.8 ps at SS (flat, with the
 5% derates, release run) and a limit of 595 ps. The skew across all
-registers of both levels is 63.5 ps against 100 ps (release run). The
+registers of both levels is 53.2 ps against 100 ps (release run). The
 insertion, the skew and their limits are the same at both grades. pclk
 enters on the north edge, beside the register file.
 
@@ -372,12 +374,11 @@ and the paths between clk and pclk, are bounded by one core period of the
 grade (1,111 ps or 1,000 ps) in every mode.
 
 The reference pins and the means they stand for are the same in every mode
-and at both grades. The hand-off of the build at commit b93345b, from
-timing-only sign-off runs of all four configurations, printed the same pin,
+and at both grades. The hand-off of the release run printed the same pin,
 mean and slice-pin arrival for both grades in every mode and corner.
 Arrivals are taken midway between early and late, with the 5% derates. The
-figures below come from the release 1.2 build (release run, commit 4e9b310), as
-the constraint generator prints them (clock_reference.tsv of the hand-off).
+figures below come from the release run, as the constraint generator prints
+them (clock_reference.tsv of the hand-off).
 
 .. list-table::
    :header-rows: 1
@@ -389,24 +390,24 @@ the constraint generator prints them (clock_reference.tsv of the hand-off).
      - pclk reference pin
      - Mean (ps)
    * - SS
-     - g_column[0].u_column.slice_ld_data[20]$_DFF_P_/CLK
-     - 467.8
-     - u_apb.g_status[11].u_sync.stage_q[1]$_DFF_P_/CLK
-     - 77.6
+     - u_collect.g_queue[1].u_fifo.entry_q[1][110]$_DFFE_PP_/CLK
+     - 447.9
+     - u_apb.perf_rows_q[14]$_DFFE_PP_/CLK
+     - 76.8
    * - TT
-     - g_column[3].u_column.slice_ld_data[70]$_DFF_P_/CLK
-     - 369.3
-     - u_apb.pslverr_q$_DFFE_PP_/CLK
-     - 60.7
+     - g_column[1].u_column.slice_ld_data[38]$_DFF_P_/CLK
+     - 353.9
+     - u_apb.bist_fail_q[39]$_DFFE_PP_/CLK
+     - 59.9
    * - FF
-     - u_collect.out_data_q[6]$_DFFE_PP_/CLK
-     - 319.3
-     - u_apb.wait_q[2]$_DFFE_PP_/CLK
-     - 52.2
+     - u_dispatch.addr_q[7]$_DFFE_PP_/CLK
+     - 306.2
+     - u_apb.perf_cycles_q[7]$_DFFE_PP_/CLK
+     - 51.5
 
 The clock reaches each slice pin ahead of the strip's registers, and the
-slice's own tree then adds its insertion (a mean of 222.3 ps at SS, 171.5 ps
-at TT and 145.8 ps at FF over the slice's registers, release run). The
+slice's own tree then adds its insertion (a mean of 183.2 ps at SS, 140.2 ps
+at TT and 118.5 ps at FF over the slice's registers, release run). The
 arrival at each slice's clk pin, read with the slice as a block, is:
 
 .. list-table::
@@ -418,37 +419,37 @@ arrival at each slice's clk pin, read with the slice as a block, is:
      - TT (ps)
      - FF (ps)
    * - u_slice0/clk
-     - 282.0
-     - 232.0
-     - 207.8
-   * - u_slice1/clk
-     - 277.8
-     - 227.8
+     - 278.0
+     - 227.9
      - 203.5
+   * - u_slice1/clk
+     - 277.3
+     - 227.3
+     - 202.8
    * - u_slice2/clk
-     - 285.3
-     - 235.1
-     - 210.7
+     - 284.4
+     - 234.0
+     - 209.5
    * - u_slice3/clk
-     - 282.9
-     - 232.7
-     - 208.3
+     - 292.6
+     - 242.3
+     - 217.8
    * - u_slice4/clk
-     - 267.3
-     - 221.2
-     - 198.8
+     - 270.5
+     - 224.2
+     - 201.5
    * - u_slice5/clk
-     - 267.2
-     - 221.0
-     - 198.6
+     - 269.3
+     - 223.0
+     - 200.4
    * - u_slice6/clk
-     - 273.7
-     - 227.2
-     - 204.6
+     - 273.3
+     - 226.8
+     - 204.2
    * - u_slice7/clk
-     - 271.1
-     - 224.6
-     - 202.1
+     - 270.5
+     - 224.1
+     - 201.4
 
 The committed port constraints find the reference with a procedure of the
 sign-off environment (``at_mean_arrival``) while sign-off reads them. The
@@ -548,11 +549,11 @@ Power by mode
      - Engine
      - Source
    * - functional, workload, 0.9 GHz
-     - 314.5 mW at TT
+     - 313.8 mW at TT (302.5 mW in the slices)
      - release run, estimate
    * - functional, workload, 1.0 GHz
-     - not measured
-     -
+     - 330.9 mW at TT (318.5 mW in the slices)
+     - release run, estimate
    * - memory BIST
      - not measured
      -
@@ -560,10 +561,11 @@ Power by mode
      - not measured
      - 
 
-The static drop of the engine is 1.87% on VDD and 1.97% on VSS (release
-run), against its 2.5% share, worst where the analysis feeds the strap
-midpoints of u_slice4; 0.53 points of the share are left in hand. With the
-slice's 0.22% the sum is 2.19%, within the 3% limit.
+The static drop of the engine is 1.86% on VDD and 1.97% on VSS at 0.9 GHz,
+and 1.96% and 2.07% at 1.0 GHz (release run), against its 2.5% share, worst
+where the analysis feeds the strap midpoints of u_slice4; 0.43 points of the
+share are left in hand at the faster grade. With the slice's drop the sum is
+2.26% at 0.9 GHz and 2.40% at 1.0 GHz, within the 3% limit.
 
 
 Hand-off views
@@ -689,40 +691,27 @@ is broken, mixes clocks, crosses a slice boundary or misses a scan flop.
 Estimated and unchecked items
 =============================
 
-- No build has been signed off at 1.0 GHz. The 1.0 GHz runs read for this
-  document are the timing-only sign-off runs of the build at commit b93345b
-  behind the hand-off check, which are not in the table of runs. Power and
-  static drop at 1.0 GHz have not been measured.
 - The SRAM macros have a typical-only timing view. They are derated by 10% in
   every mode and corner, and every SRAM path and power figure is an estimate.
 - The macros have no layout. DRC and LVS take them as black boxes from their
   abstracts, and the GDS holds only their pins.
 - DRC samples windows of 10 um. The release run checked 36 of the slice's
-  156 and 292 of the engine's 1,458; with four further draws at each level on
-  the same layouts, 86 of the slice's windows and 707 of the engine's were
-  checked in all, none with a marker (Runs, section Release 1.2, DRC
-  coverage). The M4 spacing fault at the stacked x buffers, which an earlier
+  156 and 292 of the engine's 1,458; further draws on the same layouts are
+  counted in Runs, section Release 2.0, DRC coverage. The M4 spacing fault at the stacked x buffers, which an earlier
   engine run found inside the slice, was removed by construction (supply vias
   kept 64 nm clear of every macro pin edge), as the run record "Slice
   closure" shows for all five macros.
 - Power in the memory BIST and scan shift modes has not been measured.
 - Flat timing (the project's own check) reads sign-off's parasitics of both
-  levels and takes the port budgets against the top's reference pin. It
-  passes in func, mbist and shift, with +16.8 ps of setup at SS and +10.5 ps
-  of hold at FF (release run). The stream outputs keep 66.0 ps of hold under
-  the mean over every register, 97.9 ps under the top's own registers and
-  97.1 ps under the port registers. Release 1.0's flat check, on the router's
-  own parasitics and the mean over every register, had missed by 7.5 ps of
-  setup and 2.8 ps of hold.
-- Flat timing runs in the layout tool's timer, which reads paths inside the
-  slice slower than OpenSTA does on the same netlist, parasitics and
-  constraints. In release 1.1 the flat worst path, inside u_slice7, ended at
-  a row-sum adder register that the layout tool's timer read at +11.0 ps both
-  flat and on the slice alone, and OpenSTA at +29.6 ps both ways; the two took
-  different paths to it and gave one OA331 cell on both 65.1 against 59.5 ps
-  (diagnostic sessions on the release 1.1 build). In the release run the flat
-  worst path again ends at a row-sum adder register (+16.8 ps, in every slice
-  copy), where the slice's own sign-off reads no path below +29.0 ps; the
-  diagnostic sessions were not repeated on this build. The hierarchy adds nothing there, and the
-  flat check is the more pessimistic reading; the cause in the timer was not
-  found.
+  levels, takes the port budgets against the top's reference pin, and runs in
+  OpenSTA as sign-off does, with the layout tool's reading beside it. It
+  passes at both grades in func, mbist and shift, with +92.2 ps (0.9 GHz)
+  and +27.6 ps (1.0 GHz) of setup at SS and +7.2 ps of hold at FF (release
+  run). The stream outputs keep 92.1 ps of hold under the mean over every
+  register, 112.5 ps under the top's own registers and 111.4 ps under the port
+  registers.
+- The layout tool's timer counts gate inputs that share a net as switching
+  together and reads such cells slower than OpenSTA (one OA331x1 arc 5.5 ps
+  slower); that was the cause of the 18.6 ps by which earlier flat checks in
+  that tool read the slice's adders slower (Runs, record "Flat timing against
+  the slice's views", section The layout tool's timer).
