@@ -98,6 +98,13 @@ handoff: route-slice slice-views route-top
 # the slice's Liberty views do not depend on the core period, so one set serves both grades; the scan map
 # comes from the DEF and the BIST map from the netlists, which the grades share, and the BIST cycles of each
 # grade's engine run are held against the map
+# the slice's own tree by corner, for the integration notes
+SLICE_CLOCK_TREES = $(foreach corner,SS TT FF,$(SLICE_DIR)/views/spmv_slice_clock_$(corner).tcl)
+SLICE_CLOCK_BUILD ?= the build at commit $(shell git rev-parse --short HEAD)
+doc-slice-clock: slice-views
+	python3 handoff/slice_clock_table.py --tree $(SLICE_CLOCK_TREES) --build "$(SLICE_CLOCK_BUILD)" > doc/slice_clock_tree.rst.new
+	mv doc/slice_clock_tree.rst.new doc/slice_clock_tree.rst
+
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR) && rm -f $(HANDOFF_DIR)/runs.txt
 	$(call handoff_level,spmv_slice,$(SLICE_DIR))
@@ -120,6 +127,12 @@ handoff-views:
 			--engine-netlist $(HANDOFF_DIR)/spmv_engine/spmv_engine.v $(call bist_figure,$(grade)) \
 			--output $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_map.csv >> $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt \
 			|| { cat $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt; exit 1; };)
+	python3 handoff/slice_clock_table.py --tree $(SLICE_CLOCK_TREES) --build "$(SLICE_CLOCK_BUILD)" \
+		> $(HANDOFF_DIR)/spmv_slice/spmv_slice_clock_tree.rst
+	@tail -n +2 doc/slice_clock_tree.rst > $(HANDOFF_DIR)/logs/slice_clock_tree.committed
+	@tail -n +2 $(HANDOFF_DIR)/spmv_slice/spmv_slice_clock_tree.rst | cmp -s - $(HANDOFF_DIR)/logs/slice_clock_tree.committed \
+		&& echo "slice clock tree: as in the integration notes" \
+		|| { echo "slice clock tree: differs from doc/slice_clock_tree.rst (make doc-slice-clock writes it)"; exit 1; }
 	@cat $(HANDOFF_DIR)/runs.txt $(HANDOFF_DIR)/scan_maps.txt $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt
 	$(MAKE) --no-print-directory check-handoff-constraints
 
@@ -132,7 +145,7 @@ test-handoff-builds:
 	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_LEFS="$(HANDOFF_LEFS)" \
 		python3 -m unittest discover -s tests/checks -p 'test_handoff_builds.py' -v
 
-.PHONY: handoff handoff-views test-handoff test-handoff-builds
+.PHONY: handoff handoff-views doc-slice-clock test-handoff test-handoff-builds
 
 # the hand-off constraints timed alone by plain sta on the handed-off netlist and parasitics, setup at SS
 # and hold at FF in every grade and mode, against the figures of the grade's sign-off run on the same database

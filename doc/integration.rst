@@ -116,42 +116,16 @@ the 5% derates, the mean arrival over the slice's registers, the earliest early
 and latest late arrival, and the lowest and highest mean arrival of one
 register. The same figures hold at both grades.
 
-.. Quoted from build/flow/spmv_slice/views/spmv_slice_clock_{SS,TT,FF}.tcl.
-   Copy the five figures of each corner again from those files whenever the
-   slice is rebuilt for hand-off.
+The table below is generated from those files by handoff/slice_clock_table.py
+(``make handoff`` writes it for the slice it hands off and compares it with
+this copy, doc/slice_clock_tree.rst, which it can also write again with
+``make doc-slice-clock``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 14 14 14 15 15
+.. include:: slice_clock_tree.rst
 
-   * - Insertion from the clk pin to the registers, 5% derates (ps)
-     - mean
-     - earliest
-     - latest
-     - lowest mean
-     - highest mean
-   * - SS
-     - 169.0
-     - 148.2
-     - 190.1
-     - 163.2
-     - 177.0
-   * - TT
-     - 131.7
-     - 112.6
-     - 151.6
-     - 123.1
-     - 141.4
-   * - FF
-     - 112.7
-     - 94.0
-     - 132.5
-     - 102.3
-     - 123.7
-
-These figures are quoted as generated (5,272 registers) for the routed slice
-of the release run, from the files named above. The slice's sign-off in the
-release run reports 183.2 ps of mean clock arrival at SS and 21.4 ps of skew.
+The slice's sign-off in the release run reports 183.2 ps of mean clock
+arrival at SS and 21.4 ps of skew, with the input driver in front of the
+clock pin, which the views leave out.
 
 The top must bring the clock to each slice pin early by the slice's own
 insertion, so that the slice registers are clocked together with the top's
