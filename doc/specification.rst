@@ -516,20 +516,22 @@ adder.
      - Flops
    * - spmv_slice, ROWS = 2, compact tree adder
      - 26,000
-     - 28,210
+     - 28,910
      - 5,267
    * - spmv_engine, own logic in the strip
      - 14,000
-     - 14,361
+     - 14,235
      - 4,540
    * - engine, 8 slices and the strip
      - 222,000
-     - 240,041
+     - 245,515
      -
 
-Figures are those of the release 1.2 run's synthesis. The slice is 8.5%, the
-strip 2.6% and the engine 8.1% above its estimate. The top's synthesis reads
-the slice's timing view, and release 1.1's gave the strip 14,297 cells. Both levels stay well
+Figures are those of the release 2.0 run's synthesis, which maps for the
+1.0 GHz grade; at 1.111 ns release 1.2's synthesis gave 28,210 and 14,361.
+The slice is 11.2%, the strip 1.7% and the engine 10.6% above its estimate.
+The top's synthesis reads the slice's timing view, so its count moves with
+each slice build. Both levels stay well
 inside the cells bound of section Sign-off levels.
 
 
