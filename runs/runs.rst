@@ -296,3 +296,16 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - not drawn
      - 4,822 (slice, 54.0%)
      - speed_grade
+   * - release-2.0
+     - 833f051
+     - spmv_slice and spmv_engine, both grades
+     - fresh clone, GDS, whole sign-off and release bars of all four configurations: PASS; flat
+       timing passes at both grades in every mode
+     - 0.9 GHz: slice +138.6, top +92.2 (sign-off), +92.2 (flat); 1.0 GHz: slice +27.6, top +31.2
+       (sign-off), +27.6 (flat)
+     - 0
+     - slice +7.2, top +11.3 (sign-off), +7.2 (flat)
+     - 0 router violations
+     - 0 beyond stock (88 of 156 slice and 692 of 1,458 top windows over five draws)
+     - 4,822 (slice, 54.0%), 4,311 (top)
+     - release (2.0), speed_grade
