@@ -136,6 +136,7 @@ include tools/equivalence.mk
 include checks/checks.mk
 include ci.mk
 include handoff.mk
+include eco.mk
 
 FORCE:
 .PHONY: FORCE synth-slice floorplan-slice place-slice route-slice slice-views ci-flow clean-flow
