@@ -115,16 +115,30 @@ diff -ruN a/rtl/spmv_engine_perf.sv b/rtl/spmv_engine_perf.sv
    // counters
    logic        started_q;
    logic [31:0] rows_q;
-@@ -44,21 +59,32 @@
+@@ -44,21 +59,46 @@
    assign retiring = total_q != '0;
    assign span_next = started_q ? span_q + 32'd1 : 32'd1;
  
 +  // stalls run beside the span and are taken with it at each retirement
++  // the flag comes from the port, so it only selects the incremented count and never enters the carry
 +  logic [31:0] stall_span_q;
 +  logic [31:0] stalls_q;
++  logic [31:0] stall_span_inc;
 +  logic [31:0] stall_span_next;
 +
-+  assign stall_span_next = (started_q ? stall_span_q : 32'd0) + 32'(stall_q);
++  assign stall_span_inc = stall_span_q + 32'd1;
++
++  always_comb begin
++    if (!started_q) begin
++      stall_span_next = 32'(stall_q);
++    end
++    else if (stall_q) begin
++      stall_span_next = stall_span_inc;
++    end
++    else begin
++      stall_span_next = stall_span_q;
++    end
++  end
 +
    always_ff @(posedge clk) begin
      if (!rst_n || clear) begin
@@ -148,7 +162,7 @@ diff -ruN a/rtl/spmv_engine_perf.sv b/rtl/spmv_engine_perf.sv
        end
      end
    end
-@@ -68,10 +94,12 @@
+@@ -68,10 +108,12 @@
      if (clear) begin
        rows <= '0;
        cycles <= '0;
