@@ -61,10 +61,21 @@ ci-grade-top: ci-layout | ci-early-top
 	$(SIGNOFF) run signoff/spmv_engine_1ghz.toml --early $(TOP_DIR)/1_synth.v -j $(TOP_FUNCTION_CORES) \
 		--out $(CI_DIR)/spmv_engine_1ghz.early
 
-ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-slice ci-early-top ci-grade-slice ci-grade-top
+# the ECO's configurations on the patched copy: lock, design description and testbench at both grades, and
+# the mutant draw, once the released top's function run and draw have freed their cores
+ci-function-eco: eco-source | ci-function-top
+	$(SIGNOFF) run signoff/spmv_engine_eco.toml --only lock,design,bench -j $(TOP_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_engine_eco.function
+	$(SIGNOFF) run signoff/spmv_engine_eco_1ghz.toml --only lock,design,bench -j $(TOP_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_engine_eco_1ghz.function
+ci-mutants-eco: eco-source | ci-mutants
+	$(SIGNOFF) run signoff/spmv_engine_eco.toml --only mutants -j $(MUTANT_CORES) --out $(CI_DIR)/spmv_engine_eco.mutants
+
+ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-slice ci-early-top ci-grade-slice ci-grade-top \
+	ci-function-eco ci-mutants-eco
 
 .PHONY: ci ci-model ci-function-slice ci-function-top ci-mutants ci-layout ci-equiv ci-floorplan \
-	ci-early-slice ci-early-top ci-grade-slice ci-grade-top
+	ci-early-slice ci-early-top ci-grade-slice ci-grade-top ci-function-eco ci-mutants-eco
 
 # sign-off of every level and grade from a clean checkout: the slice to GDS and its whole runs, the top to GDS
 # and its whole runs (each of which needs the slice's run of its grade), then the project's own checks; runs
@@ -72,16 +83,19 @@ ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-sli
 # runs/signoff.csv; with make -j2 the runs go two at a time
 SIGNOFF_CORES ?= 10
 SLICE_CONFIGS := spmv_slice spmv_slice_1ghz
-TOP_CONFIGS := spmv_engine spmv_engine_1ghz
+TOP_CONFIGS := spmv_engine spmv_engine_1ghz spmv_engine_eco spmv_engine_eco_1ghz
 $(SLICE_CONFIGS:%=signoff-%): route-slice slice-views
 signoff-spmv_engine: signoff-spmv_slice route-top
 signoff-spmv_engine_1ghz: signoff-spmv_slice_1ghz route-top
+signoff-spmv_engine_eco: signoff-spmv_slice functional-eco eco-source
+signoff-spmv_engine_eco_1ghz: signoff-spmv_slice_1ghz functional-eco eco-source
 $(SLICE_CONFIGS:%=signoff-%) $(TOP_CONFIGS:%=signoff-%):
 	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_CORES) --record
 signoff-slice: $(SLICE_CONFIGS:%=signoff-%)
 signoff-top: $(TOP_CONFIGS:%=signoff-%)
 signoff: signoff-top
 	$(MAKE) own-checks
+	$(MAKE) own-checks-eco
 
 # release bars on both levels and grades, after make signoff and make handoff; nothing may be open
 # each top's run reads its slice's verdict from make signoff, so the runs may go side by side

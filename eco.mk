@@ -99,3 +99,16 @@ $(ECO_TOP_REPORTS)/spmv_engine_eco_strip.png: $(ECO_TOP_DIR)/final.def flow/eco/
 	$(PYTHON_EXE) flow/eco/strip_picture.py --def $< --lef $(CELL_LEFS) $(CLOCK_LEF) --cells $(ECO_TOP_REPORTS)/eco_cells.rpt \
 		--strip-height $(ECO_STRIP_HEIGHT) --output $@ > $(ECO_TOP_LOGS)/strip_picture.log 2>&1 \
 		|| { tail -30 $(ECO_TOP_LOGS)/strip_picture.log; exit 1; }
+
+# the project's own checks on the ECO layout at both grades, with the unchanged slice, filed apart from
+# the released layout's; the BIST cycles and the four-state run read the patched RTL
+ECO_CHECKS_DIR := build/checks/eco
+own-checks-eco: eco-source
+	$(MAKE) --no-print-directory bench-eco-run TEST=bist > /dev/null 2>&1 || true
+	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_TOP_RUN=spmv_engine_eco \
+		CHECK_TOP_NETLIST=$(ECO_TOP_DIR)/final.v CHECK_TOP_DEF=$(ECO_TOP_DIR)/final.def \
+		IR_TOP_REPORT_1111=build/signoff/spmv_engine_eco/report.json \
+		IR_TOP_REPORT_1000=build/signoff/spmv_engine_eco_1ghz/report.json \
+		BIST_LOG=$(ECO_BENCH_DIR)/bist.log FOUR_STATE_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(BENCH_RTL))"
+
+.PHONY: own-checks-eco

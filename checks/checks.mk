@@ -36,6 +36,8 @@ CHECK_SLICE_NETLIST ?= build/flow/spmv_slice/final.v
 CHECK_SLICE_DEF ?= build/flow/spmv_slice/final.def
 CHECK_TOP_NETLIST ?= build/flow/spmv_engine/final.v
 CHECK_TOP_DEF ?= build/flow/spmv_engine/final.def
+# the top's sign-off runs by name, whose parasitics the timing checks read: spmv_engine, or spmv_engine_eco
+CHECK_TOP_RUN ?= spmv_engine
 CHECK_MODES ?= func mbist shift
 CHECK_EXTRA_SDC ?=
 check_libs = $(LIBS_$(1)) $(CLOCK_LIBS_$(1)) $(MACRO_LIBS)
@@ -70,7 +72,7 @@ FLAT_RESULTS := $(foreach grade,$(CHECK_GRADES),$(foreach mode,$(CHECK_MODES),$(
 	$(FLAT_DIR)/$(grade)/$(mode)_$(corner).sta.tsv $(FLAT_DIR)/$(grade)/$(mode)_$(corner).layout.tsv)))
 flat_session = CORE_PERIOD_PS=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULTS=$(4) \
 	CHECK_LIBS="$(call timing_libs,$(call check_libs,$(3)))" CHECK_SDC=$(FLAT_DIR)/$(1)/constraints/spmv_engine.$(2).$(3).sdc \
-	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(call check_spef,spmv_engine,$(3),$(1)) \
+	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_SPEF=$(call check_spef,$(CHECK_TOP_RUN),$(3),$(1)) \
 	SLICE_SPEF=$(call check_spef,spmv_slice,$(3),$(1)) CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC)
 
 # the constraints are resolved as for the hand-off, whose generator takes the grade by its name; the
@@ -81,7 +83,7 @@ flat_sdc_corner = $(word 3,$(subst ., ,$(notdir $(1))))
 $(FLAT_DIR)/%.sdc: handoff/constraints.tcl
 	@mkdir -p $(@D)
 	@$(call generate_constraints,spmv_engine,$(call period_grade,$(call path_grade,$*)),$(call flat_sdc_mode,$*),$(call flat_sdc_corner,$*),$@,\
-		$(FLAT_REFERENCE_DEF),$(call check_spef,spmv_engine,$(call flat_sdc_corner,$*),$(call path_grade,$*)),$(@:.sdc=.log))
+		$(FLAT_REFERENCE_DEF),$(call check_spef,$(CHECK_TOP_RUN),$(call flat_sdc_corner,$*),$(call path_grade,$*)),$(@:.sdc=.log))
 
 $(FLAT_DIR)/%.sta.tsv:
 	@mkdir -p $(@D)
@@ -135,7 +137,7 @@ VIEW_RESULTS := $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/$(session).view.t
 view_session = CORE_PERIOD_PS=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESULTS=$(4) CHECK_VIEW=$(5) \
 	CHECK_LIBS="$(call timing_libs,$(call check_libs,$(3))) $(if $(filter view,$(5)),$(SLICE_DIR)/views/spmv_slice_$(3).lib)" \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
-	TOP_SPEF=$(call check_spef,spmv_engine,$(3),$(1)) SLICE_SPEF=$(call check_spef,spmv_slice,$(3),$(1)) \
+	TOP_SPEF=$(call check_spef,$(CHECK_TOP_RUN),$(3),$(1)) SLICE_SPEF=$(call check_spef,spmv_slice,$(3),$(1)) \
 	CHECK_SDC=$(FLAT_DIR)/$(1)/constraints/spmv_engine.$(2).$(3).sdc \
 	CHECK_GROUPS="$(VIEW_GROUPS_$(2))" CHECK_SLICES="$(VIEW_SLICES)" CHECK_EXTRA_SDC=$(if $(filter view,$(5)),$(VIEW_EXTRA_SDC))
 
@@ -206,10 +208,11 @@ check-scan-shift:
 # four-state simulation of the RTL: no unknown control output once reset has been taken
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
 FOUR_STATE_PLUSARGS ?=
+FOUR_STATE_RTL ?= $(BENCH_RTL)
 
 check-four-state:
 	@rm -rf $(FOUR_STATE_DIR) && mkdir -p $(FOUR_STATE_DIR)
-	@echo $(BENCH_MODELS) $(BENCH_RTL) checks/control_x_tb.sv | tr ' ' '\n' > $(FOUR_STATE_DIR)/files.f
+	@echo $(BENCH_MODELS) $(FOUR_STATE_RTL) checks/control_x_tb.sv | tr ' ' '\n' > $(FOUR_STATE_DIR)/files.f
 	@$(call run_four_state,$(FOUR_STATE_DIR)/files.f,control_x_tb,1,$(FOUR_STATE_PLUSARGS)) > $(FOUR_STATE_DIR)/run.log 2>&1; \
 		python3 checks/four_state.py --log $(FOUR_STATE_DIR)/run.log --status $$? > $(CHECKS_DIR)/four_state.txt; \
 		$(call show_result,$(CHECKS_DIR)/four_state.txt)

@@ -287,6 +287,11 @@ write-only registers return 0. Reserved bits read 0.
      - RO
      - cycles from the first to the last retirement, inclusive, 0 if none
        (snapshot)
+   * - 0x02C
+     - PERF_STALLS
+     - RO
+     - cycles of that span in which the result stream was held back
+       (m_axis_tvalid 1, m_axis_tready 0), from release 2.1 (snapshot)
 
 With ROWS = 2, CONFIG reads 0x00000272. The STATUS and ERROR bits cross from
 the clk domain through one synchronizer each, so bits that change together can
@@ -338,6 +343,48 @@ registers to zero, so PERF_ROWS and PERF_CYCLES read 0 after a clear alone. A
 write with both bits set only clears. A clk reset clears the counters but
 keeps the last snapshot. The measured rate is 4 PERF_ROWS / PERF_CYCLES
 multiply slots per cycle.
+
+Release 2.1 adds PERF_STALLS, the number of cycles of the PERF_CYCLES span in
+which the result stream was stalled, so that software can tell a rate held down
+by back-pressure from one held down by sparse data. The share of the span with
+back-pressure is PERF_STALLS / PERF_CYCLES, and PERF_STALLS never exceeds
+PERF_CYCLES. Earlier releases answer a read of 0x02C with apb_pslverr.
+
+The port condition is registered once before it is counted. Let F and L be
+the clk edges at which the first and the last retirement since the last clear
+or clk reset are counted, so that PERF_CYCLES is L - F + 1. PERF_STALLS is the
+number of edges n, F - 1 <= n <= L - 1, at which m_axis_tvalid was 1 and
+m_axis_tready was 0. Each counted cycle thus pairs with the port's state one
+edge before it. Stalls before edge F - 1 and after edge L - 1 are never
+counted, so back-pressure after the last retirement of a run leaves
+PERF_STALLS unchanged however long it lasts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - PERF_STALLS
+   * - snapshot taken at clk edge s
+     - the count as of the last retirement counted at or before edge s - 1,
+       taken in the same edge as PERF_ROWS and PERF_CYCLES. A stall at edge
+       s - 1 or later is not in it, whether or not the port is stalled then.
+   * - clear taken at clk edge c
+     - the counts and the snapshot read 0. Counting restarts with the next
+       retirement, whose edge becomes F, so a stall at edge c - 1 or earlier
+       is never counted.
+   * - both PERF_CTRL bits set
+     - clear only
+   * - clk reset (rst_n) alone
+     - counts cleared, the snapshot and the pclk register kept, so reads
+       return the last snapshot until the next one
+   * - pclk reset (presetn) alone
+     - the pclk register reads 0 until the next snapshot. The clk-side counts
+       run on.
+   * - count above 2\ :sup:`32` - 1
+     - wraps to 0, like PERF_ROWS and PERF_CYCLES
+   * - write to 0x02C
+     - apb_pslverr, no effect
 
 
 Ordering and holds

@@ -1100,3 +1100,136 @@ ROWS. The outline joins the limits as a goal on
 die area at RTL freeze. Utilization, insertion delay, skew, SLVT share, SRAM
 path slack, BIST cycles, scan chains and flat timing across the hierarchy are
 measured by the project's own scripts.
+
+
+Functional ECO: stall counter
+=============================
+
+Release 2.1 adds one read-only register, PERF_STALLS at 0x02C, as a functional
+ECO on the released top layout. It counts the cycles of the PERF_CYCLES span
+in which the result stream was held back, so that software can tell a rate
+held down by back-pressure from one held down by sparse data. The interface
+gives its rules edge by edge. The slices, the top's ports, pins, outline and
+power grid, and every released cell's place and master stay as in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - 0x02C
+     - unmapped, apb_pslverr
+     - PERF_STALLS, RO
+   * - RTL, testbench, test cases, scripts
+     - as released
+     - unchanged in place; the change is the patches in eco/, applied to a
+       copy in the build folder
+   * - slice
+     - routed DEF e80da48751aac2a8
+     - the same DEF, views and sign-off runs
+   * - top
+     - routed DEF 6b293a18c1f24b4f
+     - the same database with the ECO's cells added
+   * - configurations
+     - spmv_engine, spmv_engine_1ghz
+     - the same two on the released layout, and spmv_engine_eco,
+       spmv_engine_eco_1ghz on the ECO layout
+
+Logic
+-----
+
+The stall condition (m_axis_tvalid and not m_axis_tready) is registered once
+beside the port, so that m_axis_tready keeps its present path to the
+collector's output register and gains one flop load, and the flag takes a
+cycle of its own to reach the counters in the control region. There a running
+count grows beside the PERF_CYCLES span and is taken into the count at the
+last retirement, as PERF_CYCLES takes its span. The flag only selects the
+incremented running count, so the carry chain starts at the count's own
+registers. The snapshot register in the clk domain is loaded by the same
+snapshot and clear as PERF_ROWS and PERF_CYCLES, and the pclk side captures it
+on the same handshake. The read mux gains one entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Registers
+     - Flops
+     - Clock
+   * - stall flag at the port
+     - 1
+     - clk
+   * - running count, count at the last retirement, snapshot
+     - 96
+     - clk
+   * - pclk copy read at 0x02C
+     - 32
+     - pclk
+
+The plan counted 65 clk flops and left out the clk-side snapshot register,
+which the handshake needs: the pclk side may only sample a value that the clk
+side holds while the acknowledge is up. The ECO adds 129 flops. The top's clk
+chains hold 333 or 334 flops, so the 97 clk flops must spread over at least
+two chains to stay within 400, and the pclk chain grows from 200 to 232.
+
+Estimate and frozen figures
+---------------------------
+
+The gate change derived from the patched netlist is 604 cells: the 129 flops,
+402 gates of their fan-in cones and 73 gates of the correction in front of the
+read data and error registers. Repair adds buffers on the nets that the ECO
+changed and sizes the new cells. The ECO's own targets were set before the
+first ECO layout, from the first derivation (558 cells, before the carry was
+taken off the port flag) and up to 300 repair cells, and stand as goals on the
+frozen figures of both ECO configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Frozen figure
+     - Goal
+     - Basis
+   * - cells_added
+     - at most 860
+     - gate change and repair
+   * - cells_removed, cells_resized, cells_moved
+     - 0
+     - released cells are locked and held untouchable
+   * - nets_rerouted
+     - at most 2,000
+     - new nets and the released nets that gain a pin
+
+[frozen] keeps ports, pins, pin order, outline, placement and the clock tree,
+with the 129 new registers as the only exceptions (new sinks on released
+leaves). The logic differs by design, and equivalence proves the final
+netlist against the patched RTL.
+
+Deriving the gate change
+------------------------
+
+No tool computes a functional patch here, so the change is derived in four
+steps that the next ECO can repeat.
+
+1. The patched RTL is synthesized with the released top's script and
+   constraints (make synth-eco). Registers keep their names in both netlists.
+2. Registers present in the patched netlist and absent from the released one
+   are new. Each is copied with its fan-in cone, which is cut where it reaches
+   a released register (joined at its QN net), a port (joined behind its port
+   buffer) or a slice pin (flow/eco/derive_patch.py).
+3. Released registers whose next state changes are found from the RTL
+   difference and held by equivalence: here u_apb.prdata_q and
+   u_apb.pslverr_q. Each gets a correction in front of its D pin, written as
+   a small netlist with a table of what each port joins (eco/). For a read of
+   0x02C the released logic loads 0 into prdata_q and 1 into pslverr_q, so the
+   correction ORs the count into the read data and clears the error, and it
+   qualifies the read with the released error input, which is 1 for that read
+   only out of reset.
+4. The ECO stage (make functional-eco) places the cells at the mean of the
+   drivers of their inputs and legalizes them with every released cell
+   locked, hangs the new flops on the nearest leaves of the ungated clk and
+   pclk trees (at most six each), inserts them into the chains of their clock
+   ahead of the nearest released scan flop, repairs with released cells and
+   unchanged nets held, and reroutes the nets whose pins changed.

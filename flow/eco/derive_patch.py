@@ -198,14 +198,14 @@ def main():
                     target = f"[eco_register_net {tcl_word(what[0])} QN]"
                 elif kind == "to_d":
                     if net not in correction_nets:
-                        correction_nets[net] = f"{args.prefix}{net.replace('[', '_').replace(']', '')}"
+                        correction_nets[net] = f"{args.prefix}w_{net.replace('[', '_').replace(']', '')}"
                         lines.append(f"eco_net {correction_nets[net]}")
                     target = f"[eco_find_net {correction_nets[net]}]"
                 else:
                     sys.exit(f"derive_patch: unknown join {kind} for {net}")
             else:
                 if net not in correction_nets:
-                    correction_nets[net] = f"{args.prefix}{net.replace('[', '_').replace(']', '')}"
+                    correction_nets[net] = f"{args.prefix}w_{net.replace('[', '_').replace(']', '')}"
                     lines.append(f"eco_net {correction_nets[net]}")
                 target = f"[eco_find_net {correction_nets[net]}]"
             lines.append(f"eco_connect {cell} {pin} {target}")

@@ -478,29 +478,31 @@ foreach net [$block getNets] {
 }
 puts "repair holds [dict size $released] cells and [llength $held_nets] nets"
 lock_released
-proc released_missing {step} {
-  set missing {}
+# released cells are checked after each repair, since a repair that moved one would be hard to trace later
+proc released_unchanged {step} {
+  set changed {}
   dict for {name entry} $::released {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
-      lappend missing $name
+      lappend changed "$name removed"
     } elseif {[$inst getLocation] ne [lindex $entry 0]} {
-      lappend missing "$name moved [$inst getLocation] [lindex $entry 0] [$inst getPlacementStatus]"
+      lappend changed "$name moved"
     }
   }
-  puts "DEBUG after $step: [lrange $missing 0 5] ([llength $missing])"
+  if {[llength $changed]} {
+    error "released cells changed by $step: [lrange $changed 0 9]"
+  }
 }
-released_missing start
 free_test_inputs
 repair_electrical
-released_missing design
+released_unchanged design
 # the new counters' carry chains were mapped for the whole netlist's estimate, and at the ECO's places
 # they need sizing that the default weighing of area against slack declines
 set_opt_config -area_per_period 30
 foreach mode {mbist func} {
   read_mode $mode
   repair_timing -setup -setup_margin $setup_margin
-  released_missing setup_$mode
+  released_unchanged setup_$mode
 }
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} \
   > $reports/eco_repair_paths.rpt
@@ -509,19 +511,19 @@ set stream_output_hold 60
 set stream_outputs [get_ports -filter "direction == output" {m_axis_* s_axis_tready}]
 set_output_delay {*}[at_mean_arrival clk] -min [expr {-$stream_output_hold}] $stream_outputs
 repair_timing -hold -hold_margin $eco_hold_margin
-released_missing hold
+released_unchanged hold
 read_mode shift
 repair_timing -hold -hold_margin $eco_hold_margin
-released_missing shift
+released_unchanged shift
 dict for {name entry} $released {
   [$block findInst $name] setDoNotTouch 0
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-released_missing untouch
+released_unchanged untouch
 legalize
-released_missing legalize
+released_unchanged legalize
 check_placement -verbose
 
 # no released cell may have moved or changed

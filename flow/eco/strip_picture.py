@@ -1,4 +1,8 @@
-"""Picture of the top's north strip: released cells in grey, the ECO's cells in red."""
+"""Picture of the top's north strip: released cells in grey, the ECO's cells in red.
+
+The strip is some twenty times wider than tall, so it is cut into four lengths drawn one under another,
+west to east from the top.
+"""
 
 import argparse
 import re
@@ -42,7 +46,10 @@ def main():
     top = layout.create_cell("strip")
     released_layer = layout.layer(1, 0)
     eco_layer = layout.layer(2, 0)
+    frame_layer = layout.layer(3, 0)
     strip_bottom = die[3] - args.strip_height
+    length = (die[2] - die[0]) / 4
+    pitch = args.strip_height * 1.25
     counts = [0, 0]
     for entry in components.split(";"):
         match = placed.search(entry)
@@ -59,21 +66,31 @@ def main():
             continue
         eco = name in added
         counts[eco] += 1
+        part = min(3, int((x0 - die[0]) // length))
+        x0 -= part * length
+        y0 -= part * pitch
         top.shapes(eco_layer if eco else released_layer).insert(db.DBox(x0, y0, x0 + width, y0 + height))
+    for part in range(4):
+        frame = db.DBox(die[0], strip_bottom - part * pitch, die[0] + length, die[3] - part * pitch)
+        top.shapes(frame_layer).insert(db.DPath([frame.p1, db.DPoint(frame.left, frame.top), frame.p2,
+                                                 db.DPoint(frame.right, frame.bottom), frame.p1], 0.3))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     index = view.show_layout(layout, False)
-    for layer, color in ((released_layer, 0xb0b0b0), (eco_layer, 0xd00000)):
+    view.max_hier()
+    for layer, color in ((released_layer, 0xa8a8a8), (eco_layer, 0xd00000), (frame_layer, 0x000000)):
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
         properties.fill_color = color
         properties.frame_color = color
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
-    view.zoom_box(db.DBox(die[0], strip_bottom, die[2], die[3]))
-    view.save_image(args.output, 4000, int(4000 * args.strip_height / (die[2] - die[0])) + 40)
+    area = db.DBox(die[0] - 1, strip_bottom - 3 * pitch - 1, die[0] + length + 1, die[3] + 1)
+    view.zoom_box(area)
+    width = 3000
+    view.save_image(args.output, width, int(width * area.height() / area.width()))
     print(f"strip picture: {counts[0]} released cells, {counts[1]} ECO cells")
 
 
