@@ -9,8 +9,14 @@ HANDOFF_LEVELS := spmv_slice spmv_engine
 HANDOFF_GRADES := 0p9ghz 1p0ghz
 GRADE_PERIOD_0p9ghz := 1111
 GRADE_PERIOD_1p0ghz := 1000
-GRADE_CONFIG_0p9ghz = $(1)
-GRADE_CONFIG_1p0ghz = $(1)_1ghz
+# the top is handed off as the ECO layout of release 2.1, judged by its own configurations, with the
+# slice as released
+HANDOFF_TOP_CONFIG ?= spmv_engine_eco
+HANDOFF_TOP_DIR ?= $(ECO_TOP_DIR)
+handoff_config = $(if $(filter spmv_engine,$(1)),$(HANDOFF_TOP_CONFIG),$(1))
+handoff_flow_dir = $(if $(filter spmv_engine,$(1)),$(HANDOFF_TOP_DIR),$(FLOW_DIR)/$(1))
+GRADE_CONFIG_0p9ghz = $(call handoff_config,$(1))
+GRADE_CONFIG_1p0ghz = $(call handoff_config,$(1))_1ghz
 grade_period = $(or $(GRADE_PERIOD_$(1)),$(error no speed grade $(1)))
 
 # the sign-off run of a level and grade, as make signoff or make release leaves it
@@ -58,7 +64,7 @@ $(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: handoff/constraints.tcl $(TIMING_LIBS)
 	@mkdir -p $(HANDOFF_DIR)/logs $(@D)
 	@echo "constraints $(notdir $@)"
 	@$(call generate_constraints,$(call sdc_level,$*),$(call sdc_grade,$*),$(call sdc_mode,$*),$(call sdc_corner,$*),$@,\
-		$(FLOW_DIR)/$(call sdc_level,$*)/final.def,\
+		$(call handoff_flow_dir,$(call sdc_level,$*))/final.def,\
 		$(call handoff_run,$(call sdc_level,$*),$(call sdc_grade,$*))/parasitics/$(call sdc_corner,$*).spef,\
 		$(HANDOFF_DIR)/logs/$(notdir $*).log)
 
@@ -92,7 +98,7 @@ define handoff_level
 	$(MAKE) --no-print-directory -j$(THREADS) $(filter $(HANDOFF_DIR)/$(1)/%,$(HANDOFF_SDC))
 endef
 
-handoff: route-slice slice-views route-top
+handoff: route-slice slice-views route-top functional-eco
 	$(MAKE) --no-print-directory handoff-views
 
 # the slice's Liberty views do not depend on the core period, so one set serves both grades; the scan map
@@ -112,13 +118,13 @@ handoff-views:
 	for corner in $(HANDOFF_CORNERS); do \
 		cp $(SLICE_DIR)/views/spmv_slice_$$corner.lib $(HANDOFF_DIR)/spmv_slice/ || exit 1; \
 	done
-	$(call handoff_level,spmv_engine,$(TOP_DIR))
+	$(call handoff_level,spmv_engine,$(HANDOFF_TOP_DIR))
 	@{ echo "# clock references and the clock arrival at the slice pins in ps, as printed by handoff/constraints.tcl"; \
 		cat $(foreach file,$(HANDOFF_SDC),$(HANDOFF_DIR)/logs/$(notdir $(file:.sdc=.log))) | grep -E '^(reference|arrival)'; } \
 		> $(HANDOFF_DIR)/clock_reference.tsv
 	python3 handoff/scan_map.py --lef $(HANDOFF_LEFS) \
 		--slice-def $(SLICE_DIR)/final.def --slice-map $(HANDOFF_DIR)/spmv_slice/spmv_slice_scan_map.csv \
-		--engine-def $(TOP_DIR)/final.def --engine-map $(HANDOFF_DIR)/spmv_engine/spmv_engine_scan_map.csv \
+		--engine-def $(HANDOFF_TOP_DIR)/final.def --engine-map $(HANDOFF_DIR)/spmv_engine/spmv_engine_scan_map.csv \
 		> $(HANDOFF_DIR)/scan_maps.txt || { cat $(HANDOFF_DIR)/scan_maps.txt; exit 1; }
 	@rm -f $(HANDOFF_DIR)/spmv_engine/spmv_engine_bist_run.txt
 	@$(foreach grade,$(HANDOFF_GRADES),\

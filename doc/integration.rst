@@ -52,6 +52,40 @@ are of that grade. Clock insertion and clock references do not depend on the
 grade, because the period moves no clock arrival.
 
 
+Release 2.1: stall counter
+==========================
+
+Release 2.1 hands over the top as a functional ECO on the layout of release
+2.0, which adds the read-only register PERF_STALLS at 0x02C (Interface,
+section Performance counters). Nothing changes at the ports: the top's port
+list, pin shapes, pin order, outline and power grid are those of release 2.0,
+and a read of 0x02C now completes without apb_pslverr. The slice is handed
+over unchanged, with the same GDS, abstract, Liberty views and clock tree
+table as in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 2.1
+   * - slice GDS, LEF, Liberty, netlist, SPEF, SDC
+     - as in release 2.0
+   * - top GDS, netlist, SPEF
+     - from the ECO layout, which adds 129 registers and their logic in the
+       north strip and moves no released cell
+   * - top SDC
+     - the same constraint sources, with the clock references resolved on
+       the ECO layout
+   * - scan map
+     - the new registers stand in the top's clk chains and in the pclk chain,
+       each chain at most 400 flops
+   * - BIST map
+     - unchanged
+
+The ECO layout is judged by the configurations spmv_engine_eco and
+spmv_engine_eco_1ghz, against the released routed DEF as their start.
+
 Slice abstract
 ==============
 
