@@ -103,18 +103,29 @@ check-flat-timing:
 		--period $(grade) --modes $(CHECK_MODES) || status=1;) } > $(CHECKS_DIR)/flat_timing.txt; \
 		cat $(CHECKS_DIR)/flat_timing.txt; exit $$status
 
-# SRAM read paths of the slice with the collars in place, at each grade's period
+# SRAM read paths of the slice with the collars in place, timed as the slice's sign-off times it, one
+# session per grade; OpenSTA's reading decides and the layout tool's stands beside it, as in flat timing
 SRAM_DIR := $(CHECKS_DIR)/sram_paths
+SRAM_RESULTS := $(foreach grade,$(CHECK_GRADES),$(SRAM_DIR)/$(grade)/func_SS.sta.tsv $(SRAM_DIR)/$(grade)/func_SS.layout.tsv)
+sram_session = CORE_PERIOD_PS=$(1) CHECK_RESULTS=$(2) CHECK_LIBS="$(call timing_libs,$(call check_libs,SS))" \
+	SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(call check_spef,spmv_slice,SS,$(1)) CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC)
+
+$(SRAM_DIR)/%.sta.tsv:
+	@mkdir -p $(@D)
+	@$(call sram_session,$(call path_grade,$*),$@) \
+		sta -no_splash -no_init -threads 1 -exit checks/sram_paths.tcl > $(@:.tsv=.log) 2>&1 || true
+
+$(SRAM_DIR)/%.layout.tsv:
+	@mkdir -p $(@D)
+	@($(call run_layout,checks/sram_paths.tcl,$(@:.tsv=.log),$(call sram_session,$(call path_grade,$*),$@))) > /dev/null 2>&1 || true
 
 check-sram-paths: THREADS := 4
 check-sram-paths:
 	@rm -rf $(SRAM_DIR) && mkdir -p $(SRAM_DIR)
-	@$(foreach grade,$(CHECK_GRADES),($(call run_layout,checks/sram_paths.tcl,$(SRAM_DIR)/$(grade)_func_SS.log,\
-		CORE_PERIOD_PS=$(grade) CHECK_RESULTS=$(SRAM_DIR)/$(grade)_func_SS.tsv CHECK_LIBS="$(call check_libs,SS)" \
-		SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(call check_spef,spmv_slice,SS,$(grade)) \
-		CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC))) > /dev/null 2>&1 || true;)
-	@status=0; { $(foreach grade,$(CHECK_GRADES),python3 checks/timing_results.py sram --period $(grade) \
-		--results $(SRAM_DIR)/$(grade)_func_SS.tsv || status=1;) } > $(CHECKS_DIR)/sram_paths.txt; \
+	@$(MAKE) --no-print-directory -j$(THREADS) $(TIMING_LIBS) > $(SRAM_DIR)/libraries.log 2>&1 || true
+	@$(MAKE) --no-print-directory -j$(THREADS) THREADS=1 $(SRAM_RESULTS) > $(SRAM_DIR)/sessions.log 2>&1 || true
+	@status=0; { $(foreach grade,$(CHECK_GRADES),python3 checks/timing_results.py sram --dir $(SRAM_DIR)/$(grade) \
+		--period $(grade) || status=1;) } > $(CHECKS_DIR)/sram_paths.txt; \
 		cat $(CHECKS_DIR)/sram_paths.txt; exit $$status
 
 # the slice's timing views against flat timing in OpenSTA, port group by port group, for one slice copy in

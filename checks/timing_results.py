@@ -181,25 +181,44 @@ def stream_hold(entries, path):
     return found
 
 
+def sram_reading(path, period):
+    # worst address or read slack over every macro, with the read path's end, and the worst capture outside
+    # the collars
+    entries = session(read_results(path), path, period, "func")
+    count = int(number(entries, "macros", path))
+    if count != MACROS:
+        raise ResultError(f"{count} SRAM macros in the slice, expected {MACROS}")
+    worst = None
+    for kind in ("address", "data"):
+        if len(entries.get(kind, [])) != MACROS:
+            raise ResultError(f"{kind} slack missing for some macros in {path}")
+        for fields in entries[kind]:
+            if len(fields) < 3 or not fields[1]:
+                raise ResultError(f"no {kind} slack of {fields[0]} in {path}")
+            if worst is None or float(fields[1]) < worst[0]:
+                worst = (float(fields[1]), fields[2], fields[3] if len(fields) > 3 else "")
+    captures = [float(fields[1]) for fields in entries.get("capture", []) if len(fields) > 1 and fields[1]]
+    return worst, min(captures) if len(captures) == MACROS else None
+
+
 def sram(args, report):
+    # OpenSTA's reading decides, and the layout tool's stands beside it
     name = f"{grade_name(args.period)} sram read paths"
     try:
-        entries = session(read_results(args.results), args.results, args.period, "func")
-        count = int(number(entries, "macros", args.results))
-        if count != MACROS:
-            raise ResultError(f"{count} SRAM macros in the slice, expected {MACROS}")
-        worst = None
-        for kind in ("address", "data"):
-            if len(entries.get(kind, [])) != MACROS:
-                raise ResultError(f"{kind} slack missing for some macros")
-            for macro, slack, pin in entries[kind]:
-                if worst is None or float(slack) < worst[0]:
-                    worst = (float(slack), pin)
-        report.line(name, worst[0] >= SRAM_SLACK_LIMIT,
-                    f"{worst[0]:.1f} ps at {worst[1]}, limit {SRAM_SLACK_LIMIT:g} ps "
-                    "(estimate, typical SRAM view derated 10%)")
+        (slack, pin, end), capture = sram_reading(os.path.join(args.dir, "func_SS.sta.tsv"), args.period)
     except (ResultError, ValueError) as error:
         report.line(name, False, str(error))
+        return
+    text = f"{slack:.1f} ps at {pin}" + (f" to {end}" if end else "") + f", limit {SRAM_SLACK_LIMIT:g} ps"
+    if capture is not None:
+        text += f", capture outside the collars {capture:.1f} ps"
+    text += " (estimate, typical SRAM view derated 10%)"
+    try:
+        (layout, _, _), _ = sram_reading(os.path.join(args.dir, "func_SS.layout.tsv"), args.period)
+    except (ResultError, ValueError) as error:
+        report.line(name, False, f"{text}; layout tool: {error}")
+        return
+    report.line(name, slack >= SRAM_SLACK_LIMIT, f"{text}; layout tool {layout:.1f} ps")
 
 
 def main():
@@ -210,7 +229,7 @@ def main():
     flat_parser.add_argument("--modes", nargs="+", required=True)
     flat_parser.add_argument("--period", type=float, required=True)
     sram_parser = commands.add_parser("sram")
-    sram_parser.add_argument("--results", required=True)
+    sram_parser.add_argument("--dir", required=True)
     sram_parser.add_argument("--period", type=float, required=True)
     args = parser.parse_args()
 

@@ -40,7 +40,11 @@ class Perturbed(unittest.TestCase):
     def test_sram_paths_with_added_uncertainty(self):
         constraints = write("uncertainty.sdc", "set_clock_uncertainty -setup 250 [get_clocks clk]\n")
         self.assertFails(make("check-sram-paths", CHECK_GRADES="1000", CHECK_EXTRA_SDC=constraints),
-                         r"FAIL  1\.0 GHz sram read paths")
+                         r"FAIL  1\.0 GHz sram read paths -\d+\.\d ps at \S+/rd_out\[\d+\] .*; layout tool -\d+\.\d ps")
+
+    def test_sram_paths_without_the_grade_runs(self):
+        outcome = make("check-sram-paths", CHECK_GRADES="1111", CHECK_PARASITICS=f"{WORK}/none")
+        self.assertFails(outcome, r"FAIL  0\.9 GHz sram read paths +missing \S+/none/spmv_slice/parasitics/SS\.spef")
 
     def test_view_agreement_with_a_relaxed_view(self):
         # the view sessions alone lose the setup uncertainty, so the views read every group better than flat

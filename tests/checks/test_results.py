@@ -229,19 +229,46 @@ class ResultScripts(unittest.TestCase):
         lines = "output_hold\t54.0\tm_axis_tdata[3]\t133\n"
         self.assertFails(self.flat(hold_lines=(lines, lines)), "no clk reference pin")
 
-    def sram(self, slack, period="1000"):
-        lines = "grade\t1000\t1000.0\nmacros\t5\n"
+    def sram_session(self, timer, slack, period="1000"):
+        lines = f"grade\t{period}\t{period}.0\nmacros\t5\n"
         for name in ("desc", "val0", "val1", "xbuf0", "xbuf1"):
-            lines += f"address\tu_{name}\t300.0\tu_{name}/addr_in[0]\ndata\tu_{name}\t{slack}\tu_{name}/rd_out[0]\n"
-        results = self.path("sram.tsv", lines + "done\n")
-        return run("timing_results.py", "sram", "--results", results, "--period", period)
+            lines += (f"address\tu_{name}\t300.0\tu_{name}/addr_in[0]\n"
+                      f"data\tu_{name}\t{slack}\tu_{name}/rd_out[0]\tu_{name}.fail/D\n"
+                      f"capture\tu_{name}\t400.0\tu_window.line[0]/D\n")
+        self.path(f"func_SS.{timer}.tsv", lines + "done\n")
+
+    def sram(self, slack, layout_slack=None, period="1000", grade="1000"):
+        # one OpenSTA and one layout tool session, timed at the grade that the check asks for
+        self.sram_session("sta", slack, grade)
+        self.sram_session("layout", slack if layout_slack is None else layout_slack, grade)
+        return run("timing_results.py", "sram", "--dir", self.folder.name, "--period", period)
 
     def test_sram_slack_under_margin(self):
         self.assertFails(self.sram("59.0"), "FAIL  1.0 GHz sram read paths")
-        self.assertFails(self.sram("59.0"), "59.0 ps")
+        self.assertFails(self.sram("59.0"), "59.0 ps at u_desc/rd_out[0] to u_desc.fail/D")
+
+    def test_sram_decided_by_opensta(self):
+        status, output = self.sram("61.0", layout_slack="55.0")
+        self.assertEqual(status, 0, output)
+        self.assertIn("PASS  1.0 GHz sram read paths 61.0 ps", output)
+        self.assertIn("layout tool 55.0 ps", output)
+
+    def test_sram_without_the_layout_reading(self):
+        self.sram("120.0")
+        os.remove(os.path.join(self.folder.name, "func_SS.layout.tsv"))
+        outcome = run("timing_results.py", "sram", "--dir", self.folder.name, "--period", "1000")
+        self.assertFails(outcome, "FAIL  1.0 GHz sram read paths")
+        self.assertIn("layout tool: no results in", outcome[1])
 
     def test_sram_session_of_the_other_grade(self):
         self.assertFails(self.sram("120.0", period="1111"), "timed at the 1.0 GHz grade")
+
+    def test_sram_macro_without_slack(self):
+        self.sram("120.0")
+        self.path("func_SS.sta.tsv", "grade\t1000\t1000.0\nmacros\t5\n" + "data\tu_val0\t\t\n" * 5
+                  + "address\tu_val0\t300.0\tu_val0/addr_in[0]\n" * 5 + "done\n")
+        self.assertFails(run("timing_results.py", "sram", "--dir", self.folder.name, "--period", "1000"),
+                         "no data slack of u_val0")
 
     def test_layout_line_unreadable(self):
         layout = self.path("final.def", "")
