@@ -227,3 +227,263 @@ runs were limited to timing: it fails at both grades with "the ir check did
 not run". The checks that read only the layout, the netlists or the RTL
 (Vt share, routed layout, BIST cycles, scan shift, four-state controls) were
 not run again.
+
+SRAM read paths in OpenSTA
+--------------------------
+
+The SRAM path check timed the slice in the layout tool alone. It now times
+each grade in OpenSTA as the slice's sign-off does: the routed slice netlist,
+sign-off's SS parasitics of that grade's run, the functional constraints at
+the grade's period, on-chip variation, and recovery, removal and gated-clock
+checks. The same script runs in the layout tool beside it, and OpenSTA's
+reading decides, as in flat timing. The OpenSTA session reads the slice's
+worst setup slack at 138.56 ps and 27.56 ps, which is the figure of the
+slice's sign-off runs at 0.9 GHz and 1.0 GHz (0.13856 ns and 0.027559 ns).
+
+The figures below were read on the release 2.0 databases (commit 88e2c33)
+with the parasitics of its sign-off runs, in ps (``make check-sram-paths``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 0.9 GHz, OpenSTA
+     - 0.9 GHz, layout tool
+     - 1.0 GHz, OpenSTA
+     - 1.0 GHz, layout tool
+   * - worst read path (verdict), u_val0 rd_out[91]
+     - 276.6
+     - 276.7
+     - 165.6
+     - 165.7
+   * - worst address or control pin, u_val0 addr_in[5]
+     - 697.6
+     - 697.6
+     - 586.6
+     - 586.6
+   * - worst capture outside the collars
+     - 721.2
+     - 721.2
+     - 610.2
+     - 610.2
+   * - worst setup of the whole slice
+     - 138.6
+     - 137.5
+     - 27.6
+     - 26.5
+
+Both timers pass the specification's 60 ps at both grades, and the layout
+tool's reading is the one that release 2.0 recorded (276.7 ps and 165.7 ps)::
+
+   PASS  0.9 GHz sram read paths 276.6 ps at u_val0.g_sram.u_sram.u_macro/rd_out[91] to u_val0.fail$_DFF_P_/D, limit 60 ps, capture outside the collars 721.2 ps (estimate, typical SRAM view derated 10%); layout tool 276.7 ps
+   PASS  1.0 GHz sram read paths 165.6 ps at u_val0.g_sram.u_sram.u_macro/rd_out[91] to u_val0.fail$_DFF_P_/D, limit 60 ps, capture outside the collars 610.2 ps (estimate, typical SRAM view derated 10%); layout tool 165.7 ps
+
+Every macro's worst read path ends in its collar's sticky fail register,
+through the comparator. Functional mode still times that path, because the
+compare enable comes from a register and not from the held BIST select. The
+functional captures (u_window.line, u_window.x_captured and
+u_fetch.captured) have about 445 ps more slack. The verdict stays on the worst
+read path, collar included, and the result line gives the capture beside it.
+
+Where the timers differ
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read paths of u_desc and u_val1 differ by 0.7 ps, the others by at most
+0.1 ps (1.0 GHz, the same at 0.9 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Macro
+     - read, OpenSTA
+     - read, layout tool
+     - clk pin, OpenSTA
+     - clk pin, layout tool
+   * - u_desc
+     - 325.83
+     - 326.56
+     - 199.66
+     - 198.94
+   * - u_val0
+     - 165.60
+     - 165.70
+     - 200.69
+     - 200.68
+   * - u_val1
+     - 181.06
+     - 181.70
+     - 200.48
+     - 199.75
+   * - u_xbuf0
+     - 296.66
+     - 296.67
+     - 200.26
+     - 200.24
+   * - u_xbuf1
+     - 340.96
+     - 340.98
+     - 200.69
+     - 200.68
+
+The difference lies in the last clock buffer before the macro's clk pin
+(BUFx12f u_desc.g_sram.u_sram.u_macro_clock4675 and
+u_val1.g_sram.u_sram.u_macro_clock4677). Both
+timers reduce its net to the same pi model, with 0.015 fF at the driver,
+95 ohm and 25.2 to 25.3 fF at the far end, which is almost all the macro's
+25 fF clk pin. OpenSTA takes the whole far-end capacitance as the effective
+load (25.175 fF), where the layout tool shields it to 22.457 fF (rising). The
+buffer then reads 26.53 ps with a 28.64 ps slew in OpenSTA and 25.46 ps with
+26.19 ps in the layout tool, so OpenSTA launches the reads of u_desc and
+u_val1 0.72 ps later and reads their address pins 0.46 ps and 0.71 ps
+better. At the other three macros the driver end holds 0.058 to 0.075 fF,
+and the two timers' effective loads agree within 0.06 fF. The address and
+control pins differ by at most 0.71 ps either way. The port clk splits its first stage differently in the two reports
+(11.84 ps against 9.22 ps at the port), but both reach clkbuf_0_clk/Y at the
+same time.
+
+Fault tests
+~~~~~~~~~~~
+
+``make test-own-checks`` now gives the check a slack under the limit, a
+passing OpenSTA reading beside a failing layout reading (PASS, OpenSTA
+decides), a missing layout reading, a session of the other grade and a macro
+without a slack. On the build (``tests/checks/test_builds.py``), 250 ps of
+setup uncertainty fails the 1.0 GHz line at -49.4 ps (layout tool -49.3 ps),
+and a missing parasitics folder fails the 0.9 GHz line with the missing SPEF
+named. The other own checks are unchanged and were not run again.
+
+The ld_* inputs of u_slice0 at FF
+---------------------------------
+
+The view check reads the ld_* inputs of u_slice0 at FF 2.73 ps apart from
+flat timing at both grades, the widest of any group (release 2.0 databases,
+commit 88e2c33). The view reads the less slack, 69.79 ps against 72.52 ps, so
+the gap is pessimistic. The check fails only where a view reads a group more
+than 3 ps better than flat timing, and its worst figure in that session stays
++0.16 ps. Both sessions time the same hold path, from
+g_column[0].u_column.slice_ld_kind[1] through u_slice0/ld_kind[1], which in
+the flat design ends at u_slice0/u_load.desc_wdata[59]. The terms of that
+path at 0.9 GHz (1.0 GHz gives the same hold figures), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Term
+     - view
+     - flat
+   * - data at the slice pin (flat: at the first buffer inside)
+     - 349.52, slew 36.18
+     - 349.59, slew 36.22
+   * - clock at the slice's clk pin (flat: at clkbuf_0_clk/A)
+     - 217.09, slew 93.86
+     - 219.26, slew 99.99
+   * - reconvergence pessimism, uncertainty
+     - -14.25, +10.00
+     - -14.25, +10.00
+   * - hold seen from the slice pin
+     - 66.89 (view table)
+     - 64.16 (137.96 clock + 6.21 hold - 80.01 data)
+   * - slack
+     - 69.79
+     - 72.52
+
+The arrival and slew at the pin, the load that the pin puts on the top's
+INVx1 (19.44 ps against 19.42 ps), the clock reference and the reconvergence
+credit agree, and the clock inside the slice agrees as shown below. The whole
+gap lies in the view's hold table for ld_kind[1], a hold_rising check whose
+lookup at a clock slew of 93.86 ps and an input slew of 36.18 ps gives
+66.89 ps.
+
+To see how the table was made, the slice was timed alone at FF in both
+timers, as the view writer times it: sign-off's FF parasitics, the slews of
+the view session at clk and ld_kind[1], no input delay, the constraints'
+derates and no hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Term (ps)
+     - OpenSTA
+     - layout tool
+   * - clock from clk to desc_wdata[59]
+     - 137.88
+     - 137.88
+   * - data from ld_kind[1] to desc_wdata[59]/D
+     - 80.02
+     - 77.42
+   * - of which AO32x1 _51842_, B2 falling to Y
+     - 18.15
+     - 15.53
+   * - slew at D
+     - 6.71
+     - 5.27
+   * - register hold
+     - 6.21
+     - 6.46
+   * - hold seen from the slice pin
+     - 64.07
+     - 66.92
+
+The layout tool comes within 0.03 ps of the view's 66.89 ps, and OpenSTA
+within 0.09 ps of flat timing. The slice's views are written by the layout
+tool (flow/slice/views.tcl), so they carry its reading. The layout tool's delay
+report shows the cause on the last gate before the register, where it counts
+inputs as switching together and adds -2.75 ps of delay and -0.65 ps of slew
+to the falling arc. This is the switching term that makes the layout tool
+read such gates slower on max paths (section "The layout tool's timer"). On
+min paths it is negative, so the gate reads faster, by 2.62 ps after the
+early derate. On _51842_, A2 and A3 share net _06541_, while A1 and B2
+come from net _28251_ through a buffer (rebuffer647) and an inverter
+(rebuffer644). The layout tool adds the term to the arcs from A1, A2, A3 and
+B2 and none to the arc from B1.
+The faster data path and the sharper slew at D, which raises the register's
+hold by 0.25 ps, make the table 2.85 ps higher than OpenSTA's reading. The
+same table serves ld_kind[1] of every slice copy, but at u_slice4 another pin
+sets the group's worst slack, and there the two sessions are 0.21 ps apart.
+
+Sign-off writes one extraction for all three corners (the slice's SS, TT and
+FF parasitics are identical), so the parasitics play no part. No other term
+of the path differs by more than 0.1 ps.
+
+Fix, not applied
+~~~~~~~~~~~~~~~~
+
+The views would agree with sign-off's timer if they were written with the
+switching term off. That is a setting of the layout tool, so it belongs in
+the layout's view step and in tools/, not in the check, and the tolerance
+stays at 3 ps. The FF and SS views were written again in a scratch folder
+from the release's database and view parasitics, once with the view script
+as it stands, which gave the release's views byte for byte, and once with
+the term off. The view sessions then compare with flat timing as follows
+(view minus flat slack, in ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Session
+     - release views
+     - views without the term
+   * - func FF, u_slice0 ld_* input, both grades
+     - -2.73
+     - +0.15
+   * - func FF, every group, both grades
+     - -2.73 to +0.16
+     - -0.14 to +0.21
+   * - func SS, u_slice4 job_* input, 0.9 GHz
+     - -0.61
+     - -0.22
+   * - func SS, every group, 0.9 GHz
+     - -0.61 to +0.16
+     - -0.33 to +0.16
+
+Most of the 0.61 ps of u_slice4's job_* inputs at SS, the widest gap after
+ld_*, came from the same term. The release's views err on the safe side, and
+changing them changes what the top's sign-off reads, so the change waits for
+the next slice build, with a new sign-off run of spmv_engine and
+spmv_engine_1ghz. Neither the shift sessions, the 1.0 GHz SS session nor the
+TT view were tried with the term off.
