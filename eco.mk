@@ -112,3 +112,18 @@ own-checks-eco: eco-source
 		BIST_LOG=$(ECO_BENCH_DIR)/bist.log FOUR_STATE_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(BENCH_RTL))"
 
 .PHONY: own-checks-eco
+
+# the start and the ECO layout side by side at each grade, in the layout's timer with its own extraction
+eco-compare: $(ECO_TOP_DIR)/final.odb
+	for period in 1111 1000; do \
+		rm -f $(ECO_TOP_REPORTS)/eco_compare_$$period.rpt; \
+		$(call run_layout,flow/eco/compare.tcl,$(ECO_TOP_LOGS)/compare_start_$$period.log,$(ECO_ENV) CORE_PERIOD_PS=$$period \
+			COMPARE_NAME=start COMPARE_DB=$(TOP_DIR)/final.odb COMPARE_SPEF=$(TOP_DIR)/final.spef \
+			COMPARE_REPORT=$(ECO_TOP_REPORTS)/eco_compare_$$period.rpt) || exit 1; \
+		$(call run_layout,flow/eco/compare.tcl,$(ECO_TOP_LOGS)/compare_eco_$$period.log,$(ECO_ENV) CORE_PERIOD_PS=$$period \
+			COMPARE_NAME=eco COMPARE_DB=$(ECO_TOP_DIR)/final.odb COMPARE_SPEF=$(ECO_TOP_DIR)/final.spef \
+			COMPARE_REPORT=$(ECO_TOP_REPORTS)/eco_compare_$$period.rpt) || exit 1; \
+	done
+	cat $(ECO_TOP_REPORTS)/eco_compare_*.rpt
+
+.PHONY: eco-compare
