@@ -10,7 +10,9 @@ to C5 from a second reading of the revised specification. T1 to T3 are faults
 that the top-level testbench found in the RTL and that changed the design or
 the specification. S1 to S8 came from a review of the plan for the
 1.0 GHz speed grade, its limits, the release 1.2 record and a sign-off run of
-release 1.2. Each fix is now part of the Specification and the
+release 1.2. E1 to E5 came from a review of the plan for the stall counter
+ECO with the release 2.0 record and the RTL, flow and configurations that it
+touches. Each fix is now part of the Specification and the
 Interface documents.
 
 Tests named below are runs of the top-level testbench (for example testbench
@@ -227,3 +229,50 @@ run hazards) or the project's own scripts.
      - The grade's stream budgets apply to the stream, scan and test ports in
        every mode, in the constraints and the configuration alike.
      - the sdc check of spmv_engine_1ghz in func, mbist and shift
+   * - E1
+     - PERF_CYCLES spans the first to the last retirement only, while rows
+       reach m_axis at least three cycles after their last block retires. A
+       256-block job retires over 512 cycles, and 1,000 cycles of
+       back-pressure on its last rows would read 1,000 stalls against 512
+       cycles if stalls were counted from clear to snapshot.
+     - high
+     - Stalls are counted over the PERF_CYCLES window only, in a running
+       count taken at each retirement, and the Interface states the window
+       edge by edge.
+     - testbench checks of back-pressure during and after retirement, and of
+       a snapshot and a clear in stall cycles, with exact counts
+   * - E2
+     - The start database was to be rebuilt from the release commit in the
+       repository's history, which a shallow or exported copy lacks.
+     - high
+     - rtl/, tb/, tests/cases and the scripts stay as released and are
+       locked; the change is a patch in eco/ applied to a copy, and the start
+       is built by the unchanged scripts with its routed DEF hash checked.
+     - the lock check in CI, and the start's DEF hashes in the release record
+   * - E3
+     - With the new register in rtl/, route-top re-implements the whole top
+       into the DEF that the released configurations and the hand-off read,
+       with released cells free to move.
+     - high
+     - The ECO has its own stage and output folder on the released
+       database, and its own configurations per grade, which the hand-off
+       follows.
+     - frozen in spmv_engine_eco and spmv_engine_eco_1ghz, and the hand-off's
+       check of the routed DEF behind each view
+   * - E4
+     - The worst path at 1.0 GHz (m_axis_tready to
+       u_collect.out_data_q[122], +31.2 ps) gains a load, and a legalization
+       with nothing locked moves the neighbours of new cells.
+     - medium
+     - Released cells are locked around every legalization and repair, and
+       repair adds buffers and sizes new cells only.
+     - frozen placement and cells_moved in both ECO configurations, and the
+       stage's own stop on any moved released cell
+   * - E5
+     - An ECO detailed route can stop on pins that it cannot reach on nets
+       that were not touched, and a finished reroute can move wires beside
+       the clock trunks, which frozen clock_tree does not see.
+     - medium
+     - The stage reroutes the nets that the router names too, and flat
+       timing, insertion and skew are measured again on the ECO layout.
+     - the own checks at both grades on the ECO layout
