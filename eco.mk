@@ -68,8 +68,10 @@ ECO_ENV := $(TOP_CORNER_ENV) FLOW_RESULTS=$(ECO_TOP_DIR) FLOW_REPORTS=$(ECO_TOP_
 	ECO_START_DB=$(TOP_DIR)/final.odb ECO_START_SPEF=$(TOP_DIR)/final.spef ECO_PATCH=$(ECO_TOP_DIR)/patch.tcl
 $(eval $(call stage_inputs,$(ECO_TOP_DIR)/eco,$(ECO_TOP_DIR)/patch.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
 	flow/eco/functional_eco.tcl flow/top/repair_modes.tcl flow/top/strip_utilization.tcl $(TOP_LATE_TCL)))
+# the stage runs at a fixed thread count, so that it gives the same layout whatever make is given
+ECO_THREADS := 8
 $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef &: $(ECO_TOP_DIR)/eco.sum
-	$(call run_layout,flow/eco/functional_eco.tcl,$(ECO_TOP_LOGS)/eco.log,$(ECO_ENV))
+	$(call run_layout,flow/eco/functional_eco.tcl,$(ECO_TOP_LOGS)/eco.log,$(ECO_ENV) THREADS=$(ECO_THREADS))
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(SLICE_GDS) flow/top/merge_gds.py
 	$(PYTHON_EXE) flow/top/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top spmv_engine \
