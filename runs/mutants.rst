@@ -122,3 +122,32 @@ worked out from the RTL.
 
 Slice 11 and slice 13 were survivors of the draw before this one too, and
 engine 13 and 106 stand as they were after commit 62a7e66.
+
+
+Stall counter ECO
+-----------------
+
+The ECO configuration draws its mutants from the patched copy of the RTL, with
+the patched testbench (``signoff run signoff/spmv_engine_eco.toml --only
+mutants``, run eco-5's checkout). The draw is the released engine's, since
+it follows the configuration's modules: 29 of 30 caught in all (2 proved
+equivalent), 19 of 20 in control logic (3 proved equivalent). The survivors
+are engine 13 and 106 again, argued above. Three mutants fell in the ECO's
+logic and were caught: 17 (a bit of ``u_perf.stalls_q`` stuck in its clear,
+by the workload run), 91 (``u_perf.snapshot`` stuck at 1, by the workload
+run) and 112 (``u_perf.stall_q`` stuck at 0, by the back_to_back run).
+
+Damaged copies of the patched RTL, one change at a time, were run through
+the patched testbench to see that its PERF_STALLS checks fail. Each of these
+was caught: stalls counted outside the window, stalls between a clear and the
+first retirement counted, the clk reset not clearing the stall counts, the
+pclk copy cleared by the clk reset, the snapshot taken from the running count,
+a clear that leaves the stall snapshot, 0x02C left out of the read mux, a write
+to 0x02C without pslverr, presetn not resetting the pclk copy, 0x02C returning
+PERF_CYCLES, tready low counted without tvalid, stalls not counted in retiring
+cycles, and a snapshot taken one edge late. One was not: counting the port's
+state at edges F to L in place of F - 1 to L - 1 (the condition counted
+without its register) reads the same at the ports, because the ports never
+show the edge of a retirement. That part of the interface rests on the RTL
+and the equivalence proof against it, not on the testbench.
+
