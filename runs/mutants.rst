@@ -132,10 +132,11 @@ the patched testbench (``signoff run signoff/spmv_engine_eco.toml --only
 mutants``, run eco-5's checkout). The draw is the released engine's, since
 it follows the configuration's modules: 29 of 30 caught in all (2 proved
 equivalent), 19 of 20 in control logic (3 proved equivalent). The survivors
-are engine 13 and 106 again, argued above. Three mutants fell in the ECO's
+are engine 13 and 106 again, argued above. Two mutants fell in the ECO's
 logic and were caught: 17 (a bit of ``u_perf.stalls_q`` stuck in its clear,
-by the workload run), 91 (``u_perf.snapshot`` stuck at 1, by the workload
-run) and 112 (``u_perf.stall_q`` stuck at 0, by the back_to_back run).
+by the workload run) and 112 (``u_perf.stall_q`` stuck at 0, by the
+back_to_back run). A third, 91, held the shared snapshot strobe at 1 in
+``u_perf.cycles`` and was caught by the workload run.
 
 Damaged copies of the patched RTL, one change at a time, were run through
 the patched testbench to see that its PERF_STALLS checks fail. Each of these
