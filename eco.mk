@@ -93,6 +93,7 @@ eco-session:
 # pictures of the routed ECO layout: the whole top, and the north strip with the ECO's cells highlighted
 ECO_STRIP_HEIGHT := $(shell awk '/^set strip_rows/ {rows = $$3} /^set row_height/ {height = $$3} END {print rows * height}' flow/top/settings.tcl)
 $(ECO_TOP_REPORTS)/spmv_engine_eco_routed.png: $(ECO_TOP_DIR)/final.def flow/top/routed_picture.tcl
+	mkdir -p $(ECO_TOP_DIR)/picture
 	$(TOP_ENV) FLOW_RESULTS=$(ECO_TOP_DIR) FLOW_REPORTS=$(ECO_TOP_DIR)/picture QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/top/routed_picture.tcl > $(ECO_TOP_LOGS)/routed_picture.log 2>&1 \
 		|| { tail -30 $(ECO_TOP_LOGS)/routed_picture.log; exit 1; }
