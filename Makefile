@@ -1,6 +1,7 @@
 -include tb/bench.mk
 include flow/common/platform.mk
 include tools/tools.mk
+include flow/common/memory.mk
 
 FLOW_DIR := build/flow
 SLICE_DIR := $(FLOW_DIR)/spmv_slice

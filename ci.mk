@@ -69,7 +69,7 @@ ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-sli
 # sign-off of every level and grade from a clean checkout: the slice to GDS and its whole runs, the top to GDS
 # and its whole runs (each of which needs the slice's run of its grade), then the project's own checks; runs
 # outside CI. One layout per level is judged at both grades, and each whole run records its figures in
-# runs/signoff.csv; with make -j2 the runs go two at a time
+# runs/signoff.csv; with make -j2 the runs go two at a time where their memory shares fit
 SIGNOFF_CORES ?= 10
 SLICE_CONFIGS := spmv_slice spmv_slice_1ghz
 TOP_CONFIGS := spmv_engine spmv_engine_1ghz
@@ -77,7 +77,8 @@ $(SLICE_CONFIGS:%=signoff-%): route-slice slice-views
 signoff-spmv_engine: signoff-spmv_slice route-top
 signoff-spmv_engine_1ghz: signoff-spmv_slice_1ghz route-top
 $(SLICE_CONFIGS:%=signoff-%) $(TOP_CONFIGS:%=signoff-%):
-	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_CORES) --record
+	$(call memory_slot,$(call memory_share,$(@:signoff-%=%),RUN,$(SIGNOFF_CORES)),$@) \
+		$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_CORES) --record
 signoff-slice: $(SLICE_CONFIGS:%=signoff-%)
 signoff-top: $(TOP_CONFIGS:%=signoff-%)
 signoff: signoff-top
@@ -88,10 +89,24 @@ signoff: signoff-top
 RELEASE_DIR := build/release
 RELEASE_CORES ?= $(SIGNOFF_CORES)
 $(SLICE_CONFIGS:%=release-%) $(TOP_CONFIGS:%=release-%):
-	$(SIGNOFF) run signoff/$(@:release-%=%).toml -j $(RELEASE_CORES) --release --out $(RELEASE_DIR)/$(@:release-%=%)
+	$(call memory_slot,$(call memory_share,$(@:release-%=%),RUN,$(RELEASE_CORES)),$@) \
+		$(SIGNOFF) run signoff/$(@:release-%=%).toml -j $(RELEASE_CORES) --release --out $(RELEASE_DIR)/$(@:release-%=%)
 release-slice: $(SLICE_CONFIGS:%=release-%)
 release-top: $(TOP_CONFIGS:%=release-%)
 release: release-slice release-top
 
 .PHONY: signoff signoff-slice signoff-top release release-slice release-top \
 	$(SLICE_CONFIGS:%=signoff-%) $(TOP_CONFIGS:%=signoff-%) $(SLICE_CONFIGS:%=release-%) $(TOP_CONFIGS:%=release-%)
+
+# four more DRC draws of one configuration on the GDS that it judges, each in its own folder, then the windows
+# that they and the whole run have checked: make -j2 drc-seeds-spmv_engine
+DRC_SEEDS := 1 2 3 4
+DRC_SEED_DIR := build/drc-seed
+DRC_CORES ?= 5
+drc-seeds-%:
+	$(MAKE) --no-print-directory $(DRC_SEEDS:%=drc-seed-$*-%)
+	$(PYTHON_EXE) checks/drc_windows.py $(wildcard build/signoff/$*) $(DRC_SEEDS:%=$(DRC_SEED_DIR)/$*-%)
+drc-seed-%:
+	$(call memory_slot,$(call memory_share,$(firstword $(subst -, ,$*)),DRC,$(DRC_CORES)),$@) \
+		$(SIGNOFF) run signoff/$(firstword $(subst -, ,$*)).toml --only drc --seed $(lastword $(subst -, ,$*)) \
+		-j $(DRC_CORES) --out $(DRC_SEED_DIR)/$*

@@ -43,7 +43,7 @@ generate_constraints = HANDOFF_LEVEL=$(1) HANDOFF_GRADE=$(2) CORE_PERIOD_PS=$(ca
 	HANDOFF_CORNER=$(4) HANDOFF_OUTPUT=$(5) HANDOFF_DEF=$(strip $(6)) HANDOFF_SPEF=$(strip $(7)) \
 	HANDOFF_LIBS="$(call constraint_libs,$(1),$(4))" HANDOFF_LEFS="$(call constraint_lefs,$(1))" \
 	$(if $(filter spmv_engine,$(1)),HANDOFF_BLOCK_PINS='u_slice*/clk') \
-	openroad -no_splash -threads 1 -exit handoff/constraints.tcl > $(strip $(8)) 2>&1 || { tail -5 $(strip $(8)); exit 1; }
+	$(call memory_slot,$(MEMORY_CONSTRAINTS),$(notdir $(5))) openroad -no_splash -threads 1 -exit handoff/constraints.tcl > $(strip $(8)) 2>&1 || { tail -5 $(strip $(8)); exit 1; }
 
 # one file for each level, grade, mode and corner, named LEVEL.GRADE.MODE.CORNER.sdc
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\

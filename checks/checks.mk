@@ -86,12 +86,14 @@ $(FLAT_DIR)/%.sdc: handoff/constraints.tcl
 $(FLAT_DIR)/%.sta.tsv:
 	@mkdir -p $(@D)
 	@$(call flat_session,$(call path_grade,$*),$(call path_mode,$*),$(call path_corner,$*),$@) \
+		$(call memory_slot,$(MEMORY_FLAT_SESSION),$(@:$(CHECKS_DIR)/%=%)) \
 		sta -no_splash -no_init -threads 1 -exit checks/flat_timing.tcl > $(@:.tsv=.log) 2>&1 || true
 
 $(FLAT_DIR)/%.layout.tsv:
 	@mkdir -p $(@D)
 	@($(call run_layout,checks/flat_timing.tcl,$(@:.tsv=.log),\
-		$(call flat_session,$(call path_grade,$*),$(call path_mode,$*),$(call path_corner,$*),$@))) > /dev/null 2>&1 || true
+		$(call flat_session,$(call path_grade,$*),$(call path_mode,$*),$(call path_corner,$*),$@) \
+		$(call memory_slot,$(MEMORY_FLAT_LAYOUT),$(@:$(CHECKS_DIR)/%=%)))) > /dev/null 2>&1 || true
 
 check-flat-timing: THREADS := 4
 check-flat-timing:
@@ -142,6 +144,7 @@ view_session = CORE_PERIOD_PS=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_RESUL
 $(VIEW_DIR)/%.tsv:
 	@mkdir -p $(@D)
 	@$(call view_session,$(call path_grade,$*),$(call path_mode,$*),$(call path_corner,$*),$@,$(subst .,,$(suffix $*))) \
+		$(call memory_slot,$(if $(filter .view,$(suffix $*)),$(MEMORY_VIEW_SESSION),$(MEMORY_FLAT_SESSION)),$(@:$(CHECKS_DIR)/%=%)) \
 		sta -no_splash -no_init -threads 1 -exit checks/slice_ports.tcl > $(@:.tsv=.log) 2>&1 || true
 
 check-view-agreement: THREADS := 4
@@ -249,6 +252,7 @@ own-checks:
 # each script fails on a bad input: generated results, then perturbed runs on the current builds
 test-own-checks:
 	python3 -m unittest discover -s tests/checks -p 'test_results.py'
+	python3 -m unittest discover -s tests/checks -p 'test_memory.py'
 
 test-own-checks-builds:
 	python3 -m unittest discover -s tests/checks -p 'test_builds.py' -v
