@@ -101,3 +101,21 @@ was copied from release 2.0's build and not made by this checkout), goals
 +92.2 ps, hold +10.5 ps, frozen cells_added 734, cells_removed 0,
 cells_resized 0, cells_moved 0, nets_rerouted 1062. The same run at 1.0 GHz
 was ended by the kernel for want of memory after frozen passed.
+
+Own checks on eco-5 without parasitics
+--------------------------------------
+
+The own checks that read no sign-off parasitics ran in the working checkout
+on eco-5, whose routed DEF (d55ed0dc4d323cc2) the release run rebuilt::
+
+   PASS  scan shift slices      112 of 112 chains shift intact
+   PASS  scan shift top         14 of 14 chains shift intact
+   PASS  slvt spmv_slice        0.5% (157 of 33107 cells, 9408 LVT, 23542 RVT), limit 25%
+   PASS  slvt spmv_engine       0.6% (186 of 30660 cells, 5671 LVT, 24803 RVT), limit 25%
+   PASS  channels top           widest gap 11.880 um, limit 12 um
+   PASS  scan flops top         4663 scan flops, 6 reset synchronizer flops
+   PASS  scan chains top        126 chains from 126 scan_in ports, longest 392 of 400, clocks clk pclk
+   PASS  bist cycles            2592 cycles for all 40 macros, limit 16000
+   PASS  four-state controls    588 clock edges checked, 0 with an unknown control output, 1 results taken
+
+The four-state run and the BIST count read the patched RTL and testbench.

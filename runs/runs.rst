@@ -309,3 +309,69 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 beyond stock (88 of 156 slice and 692 of 1,458 top windows over five draws)
      - 4,822 (slice, 54.0%), 4,311 (top)
      - release (2.0), speed_grade
+   * - eco-1
+     - f898115
+     - spmv_engine ECO
+     - stopped after setup repair
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - two released buffers moved by repair (eco)
+   * - eco-2
+     - f898115
+     - spmv_engine ECO
+     - routed, 1.0 GHz layout timer
+     - -160.4
+     - -1495.9
+     - +12.4
+     - 0
+     - 0
+     - 
+     - stall flag away from its port (eco)
+   * - eco-3
+     - f898115
+     - spmv_engine ECO
+     - routed, 1.0 GHz layout timer
+     - -422.3
+     - -8266.9
+     - +12.4
+     - 0
+     - 0
+     - 
+     - flag in the carry chain (eco)
+   * - eco-4
+     - f898115
+     - spmv_engine ECO
+     - routed, 1.0 GHz layout timer
+     - +18.9
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 903 cells added
+     - repair on released nets (eco)
+   * - eco-5
+     - cdc9309
+     - spmv_engine ECO
+     - routed, sign-off at 0.9 GHz
+     - +92.2 (sign-off), +24.4 (layout timer, 1.0 GHz)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 734 cells added, 4,413 (top)
+     - eco
+   * - release-2.1
+     - c1e270b
+     - all six configurations
+     - whole runs at SIGNOFF PASS; release bars not finished
+     - 0.9 GHz top +92.2, 1.0 GHz +31.2 (ECO, sign-off); flat +92.2 / +27.6
+     - 0
+     - +10.5 (ECO top), +7.2 (flat)
+     - 0 router violations
+     - 0 beyond stock in the whole runs
+     - 4,413 (ECO top)
+     - release (2.1)
