@@ -367,11 +367,23 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
    * - release-2.1
      - c1e270b
      - all six configurations
-     - whole runs at SIGNOFF PASS; release bars not finished
+     - whole runs at SIGNOFF PASS; release bars of the slices and ECO tops: PASS
      - 0.9 GHz top +92.2, 1.0 GHz +31.2 (ECO, sign-off); flat +92.2 / +27.6
      - 0
      - +10.5 (ECO top), +7.2 (flat)
      - 0 router violations
      - 0 beyond stock in the whole runs
      - 4,413 (ECO top)
+     - release (2.1)
+   * - release-2.1-tops
+     - 48891c3
+     - spmv_slice and spmv_engine, both grades
+     - second fresh clone: GDS of both released layouts, slices' whole runs: PASS; released tops'
+       release bars: PASS
+     - 0.9 GHz top +92.2, 1.0 GHz +31.2 (sign-off, figures equal to release 2.0's)
+     - 0
+     - +11.3 (top, sign-off)
+     - 0 router violations
+     - 0 beyond stock
+     - 4,311 (top)
      - release (2.1)
