@@ -2,12 +2,17 @@ CI_DIR := build/ci
 SIGNOFF := signoff
 
 # cores of the parts that run side by side, as fifteenths of CI_CORES
-# a testbench build takes four cores, and the mutant draw runs longest, so it has the largest share
+# a function run spends most of its time in one compiler process on the testbench, so its share is small and
+# the shares add up to more than fifteen; the ECO's mutant draw builds the largest testbench and runs longest
 CI_CORES ?= $(shell nproc)
 ci_share = $(shell expr $(CI_CORES) \* $(1) / 15 \| 1)
-MUTANT_CORES := $(call ci_share,5)
-TOP_FUNCTION_CORES := $(call ci_share,4)
-SLICE_FUNCTION_CORES := $(call ci_share,4)
+MUTANT_CORES := $(call ci_share,3)
+ECO_MUTANT_CORES := $(call ci_share,5)
+TOP_FUNCTION_CORES := $(call ci_share,2)
+SLICE_FUNCTION_CORES := $(call ci_share,2)
+GRADE_FUNCTION_CORES := $(call ci_share,1)
+ECO_FUNCTION_CORES := $(call ci_share,1)
+EARLY_CORES := $(call ci_share,4)
 LAYOUT_CORES := $(call ci_share,2)
 
 # reference model and vectors
@@ -44,38 +49,41 @@ ci-floorplan: check-floorplan-slice
 # early sign-off: the slice on the layout that CI placed, the top on its synthesized netlist
 # each waits for the function run of its level and takes over its cores
 ci-early-slice: ci-layout | ci-function-slice
-	$(SIGNOFF) run signoff/spmv_slice.toml --early $(SLICE_DIR)/6_stitch.def -j $(SLICE_FUNCTION_CORES) \
+	$(SIGNOFF) run signoff/spmv_slice.toml --early $(SLICE_DIR)/6_stitch.def -j $(EARLY_CORES) \
 		--out $(CI_DIR)/spmv_slice.early
 ci-early-top: ci-layout | ci-function-top
-	$(SIGNOFF) run signoff/spmv_engine.toml --early $(TOP_DIR)/1_synth.v -j $(TOP_FUNCTION_CORES) \
+	$(SIGNOFF) run signoff/spmv_engine.toml --early $(TOP_DIR)/1_synth.v -j $(EARLY_CORES) \
 		--out $(CI_DIR)/spmv_engine.early
 
-# the faster grade on the same netlists: its design description and testbench at 1.0 ns, and both levels'
-# early runs at that grade, once the 0.9 GHz early runs have freed their cores
+# the faster grade: its design description and testbench at 1.0 ns from the start, and both levels' early runs
+# on the same netlists, once the 0.9 GHz early runs have freed their cores
+ci-function-top-1ghz:
+	$(SIGNOFF) run signoff/spmv_engine_1ghz.toml --only lock,design,bench -j $(GRADE_FUNCTION_CORES) \
+		--out $(CI_DIR)/spmv_engine_1ghz.function
 ci-grade-slice: ci-layout | ci-early-slice
-	$(SIGNOFF) run signoff/spmv_slice_1ghz.toml --early $(SLICE_DIR)/6_stitch.def -j $(SLICE_FUNCTION_CORES) \
+	$(SIGNOFF) run signoff/spmv_slice_1ghz.toml --early $(SLICE_DIR)/6_stitch.def -j $(EARLY_CORES) \
 		--out $(CI_DIR)/spmv_slice_1ghz.early
 ci-grade-top: ci-layout | ci-early-top
-	$(SIGNOFF) run signoff/spmv_engine_1ghz.toml --only lock,design,bench -j $(TOP_FUNCTION_CORES) \
-		--out $(CI_DIR)/spmv_engine_1ghz.function
-	$(SIGNOFF) run signoff/spmv_engine_1ghz.toml --early $(TOP_DIR)/1_synth.v -j $(TOP_FUNCTION_CORES) \
+	$(SIGNOFF) run signoff/spmv_engine_1ghz.toml --early $(TOP_DIR)/1_synth.v -j $(EARLY_CORES) \
 		--out $(CI_DIR)/spmv_engine_1ghz.early
 
-# the ECO's configurations on the patched copy: lock, design description and testbench at both grades, and
-# the mutant draw, once the released top's function run and draw have freed their cores
-ci-function-eco: eco-source | ci-function-top
-	$(SIGNOFF) run signoff/spmv_engine_eco.toml --only lock,design,bench -j $(TOP_FUNCTION_CORES) \
+# the ECO's configurations on the patched copy, from the start: lock, design description and testbench at each
+# grade, and the mutant draw
+ci-function-eco: eco-source
+	$(SIGNOFF) run signoff/spmv_engine_eco.toml --only lock,design,bench -j $(ECO_FUNCTION_CORES) \
 		--out $(CI_DIR)/spmv_engine_eco.function
-	$(SIGNOFF) run signoff/spmv_engine_eco_1ghz.toml --only lock,design,bench -j $(TOP_FUNCTION_CORES) \
+ci-function-eco-1ghz: eco-source
+	$(SIGNOFF) run signoff/spmv_engine_eco_1ghz.toml --only lock,design,bench -j $(ECO_FUNCTION_CORES) \
 		--out $(CI_DIR)/spmv_engine_eco_1ghz.function
-ci-mutants-eco: eco-source | ci-mutants
-	$(SIGNOFF) run signoff/spmv_engine_eco.toml --only mutants -j $(MUTANT_CORES) --out $(CI_DIR)/spmv_engine_eco.mutants
+ci-mutants-eco: eco-source
+	$(SIGNOFF) run signoff/spmv_engine_eco.toml --only mutants -j $(ECO_MUTANT_CORES) --out $(CI_DIR)/spmv_engine_eco.mutants
 
-ci: ci-model ci-mutants ci-function-top ci-function-slice ci-layout ci-early-slice ci-early-top ci-grade-slice ci-grade-top \
-	ci-function-eco ci-mutants-eco
+ci: ci-model ci-mutants ci-function-top ci-function-slice ci-function-top-1ghz ci-layout ci-early-slice ci-early-top \
+	ci-grade-slice ci-grade-top ci-function-eco ci-function-eco-1ghz ci-mutants-eco
 
 .PHONY: ci ci-model ci-function-slice ci-function-top ci-mutants ci-layout ci-equiv ci-floorplan \
-	ci-early-slice ci-early-top ci-grade-slice ci-grade-top ci-function-eco ci-mutants-eco
+	ci-early-slice ci-early-top ci-grade-slice ci-grade-top ci-function-top-1ghz ci-function-eco ci-function-eco-1ghz \
+	ci-mutants-eco
 
 # sign-off of every level and grade from a clean checkout: the slice to GDS and its whole runs, the top to GDS
 # and its whole runs (each of which needs the slice's run of its grade), then the project's own checks; runs
