@@ -153,8 +153,9 @@ test-handoff-builds:
 
 .PHONY: handoff handoff-views doc-slice-clock test-handoff test-handoff-builds
 
-# the hand-off constraints timed alone by plain sta on the handed-off netlist and parasitics, setup at SS
-# and hold at FF in every grade and mode, against the figures of the grade's sign-off run on the same database
+# the hand-off constraints timed alone by plain sta on the handed-off netlist and parasitics, setup and hold
+# at SS and hold at FF in every grade and mode, against the figures of the grade's sign-off run on the same
+# database
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/timing
 HANDOFF_CHECK_LEVELS ?= $(HANDOFF_LEVELS)
 HANDOFF_CHECK_GRADES ?= $(HANDOFF_GRADES)
@@ -163,7 +164,7 @@ HANDOFF_CHECK_SDC_DIR ?=
 check_sdc_dir = $(or $(HANDOFF_CHECK_SDC_DIR),$(HANDOFF_DIR)/$(1)/constraints)
 check_libs_of = $(call timing_libs,$(LIBS_$(2))) $(CLOCK_LIBS_$(2)) $(MACRO_LIBS) $(if $(filter spmv_engine,$(1)),$(HANDOFF_DIR)/spmv_slice/spmv_slice_$(2).lib)
 check_name = $(1).$(2).$(3).$(5)
-timing_session = CHECK_LEVEL=$(1) CHECK_GRADE=$(2) CHECK_PERIOD=$(call grade_period,$(2)) CHECK_SIDE=$(4) \
+timing_session = CHECK_LEVEL=$(1) CHECK_GRADE=$(2) CHECK_PERIOD=$(call grade_period,$(2)) CHECK_SIDES="$(4)" \
 	CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(5).spef \
 	CHECK_SDC=$(call check_sdc_dir,$(1))/$(check_name).sdc CHECK_LIBS="$(call check_libs_of,$(1),$(5))" \
 	CHECK_RESULTS=$(HANDOFF_CHECK_DIR)/$(check_name).tsv \
@@ -172,7 +173,7 @@ timing_session = CHECK_LEVEL=$(1) CHECK_GRADE=$(2) CHECK_PERIOD=$(call grade_per
 check-handoff-constraints: $(TIMING_LIBS)
 	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
 	@$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach grade,$(HANDOFF_CHECK_GRADES),$(foreach mode,$(HANDOFF_CHECK_MODES),\
-		$(call timing_session,$(level),$(grade),$(mode),setup,SS) || true; \
+		$(call timing_session,$(level),$(grade),$(mode),setup hold,SS) || true; \
 		$(call timing_session,$(level),$(grade),$(mode),hold,FF) || true;)))
 	@python3 handoff/compare_timing.py \
 		$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach grade,$(HANDOFF_CHECK_GRADES),\

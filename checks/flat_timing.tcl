@@ -54,16 +54,18 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
-# slack
+# setup at the slow corner, hold at both
 if {$corner eq "SS"} {
   result setup_wns [sta::worst_slack -max]
   result setup_tns [sta::total_negative_slack -max]
   with_output_to_variable path { report_checks -path_delay max -format end -group_path_count 5 }
-} else {
-  result hold_wns [sta::worst_slack -min]
-  result hold_tns [sta::total_negative_slack -min]
-  with_output_to_variable path { report_checks -path_delay min -format end -group_path_count 5 }
+  puts $path
 }
+result hold_wns [sta::worst_slack -min]
+result hold_tns [sta::total_negative_slack -min]
+with_output_to_variable path { report_checks -path_delay min -format end -group_path_count 5 }
+puts $path
+with_output_to_variable path { report_checks -path_delay min -format full_clock_expanded -digits 2 }
 puts $path
 
 # hold of the stream outputs under three readings of the clock reference: the mean arrival over every
@@ -82,62 +84,61 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-if {$corner eq "FF"} {
-  set file [open $::env(CHECK_SDC)]
-  set text [read $file]
-  close $file
-  if {[regexp -- {-clock clk -reference_pin \[get_pins \{([^\}]+)\}\]} $text -> reference_name]} {
-    set reference [arrival [get_pins $reference_name]]
-    result reference $reference_name $reference
-  }
+# reference pin of the constraints
+set file [open $::env(CHECK_SDC)]
+set text [read $file]
+close $file
+if {[regexp -- {-clock clk -reference_pin \[get_pins \{([^\}]+)\}\]} $text -> reference_name]} {
+  set reference [arrival [get_pins $reference_name]]
+  result reference $reference_name $reference
+}
 
-  # port registers, with a path to or from a stream port
-  set port_cells {}
-  set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
-  set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-  foreach cell [concat [get_fanout -from $stream_inputs -endpoints_only -only_cells -flat] \
-      [get_fanin -to $stream_outputs -startpoints_only -only_cells -flat]] {
-    dict set port_cells [get_full_name $cell] 1
-  }
+# port registers, with a path to or from a stream port
+set port_cells {}
+set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
+set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
+foreach cell [concat [get_fanout -from $stream_inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $stream_outputs -startpoints_only -only_cells -flat]] {
+  dict set port_cells [get_full_name $cell] 1
+}
 
-  set readings {all {} top {} port {}}
-  set unclocked 0
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
-    set time [arrival $pin]
-    if {$time eq ""} {
-      incr unclocked
-      continue
-    }
-    set name [get_full_name $cell]
-    dict lappend readings all $time
-    if {![string match u_slice*/* $name]} {
-      dict lappend readings top $time
-    }
-    if {[dict exists $port_cells $name]} {
-      dict lappend readings port $time
-    }
+set readings {all {} top {} port {}}
+set unclocked 0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+  set time [arrival $pin]
+  if {$time eq ""} {
+    incr unclocked
+    continue
   }
-  result unclocked_registers $unclocked
-  dict for {reading times} $readings {
-    if {[llength $times]} {
-      result reading $reading [mean $times] [llength $times]
-    }
+  set name [get_full_name $cell]
+  dict lappend readings all $time
+  if {![string match u_slice*/* $name]} {
+    dict lappend readings top $time
   }
+  if {[dict exists $port_cells $name]} {
+    dict lappend readings port $time
+  }
+}
+result unclocked_registers $unclocked
+dict for {reading times} $readings {
+  if {[llength $times]} {
+    result reading $reading [mean $times] [llength $times]
+  }
+}
 
-  # worst hold of the stream outputs as timed
-  set worst ""
-  foreach port $stream_outputs {
-    set slack [get_property $port slack_min]
-    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-      set worst_port [get_full_name $port]
-    }
+# worst hold of the stream outputs as timed
+set worst ""
+foreach port $stream_outputs {
+  set slack [get_property $port slack_min]
+  if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+    set worst $slack
+    set worst_port [get_full_name $port]
   }
-  if {$worst ne ""} {
-    result output_hold $worst $worst_port [llength $stream_outputs]
-  }
+}
+if {$worst ne ""} {
+  result output_hold $worst $worst_port [llength $stream_outputs]
 }
 
 # clock arrival at every flop of clk from the corner pin, with the late derate

@@ -35,29 +35,31 @@ set sta_gated_clock_checks_enabled 1
 result session $::env(CHECK_VIEW) $::env(CHECK_MODE) $corner
 result grade $::env(CORE_PERIOD_PS) [get_property [get_clocks clk] period]
 
-# worst slack through each port group of the chosen slice copies
-set side [expr {$corner eq "SS" ? "max" : "min"}]
+# worst slack through each port group of the chosen slice copies: max paths at SS, min paths at SS and FF
+set sides [expr {$corner eq "SS" ? {max min} : {min}}]
 set groups $::env(CHECK_GROUPS)
-foreach slice $::env(CHECK_SLICES) {
-  foreach pattern $groups {
-    foreach direction {input output} {
-      set pins [get_pins -quiet -filter "direction == $direction" $slice/$pattern]
-      if {![llength $pins]} {
-        continue
-      }
-      set worst ""
-      set where ""
-      foreach path [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] {
-        set slack [sta::time_sta_ui [$path slack]]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-          set where "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+foreach side $sides {
+  foreach slice $::env(CHECK_SLICES) {
+    foreach pattern $groups {
+      foreach direction {input output} {
+        set pins [get_pins -quiet -filter "direction == $direction" $slice/$pattern]
+        if {![llength $pins]} {
+          continue
         }
-      }
-      if {$worst eq ""} {
-        result unconstrained $slice $pattern $direction
-      } else {
-        result slack $slice $pattern $direction [format %.2f $worst] $where
+        set worst ""
+        set where ""
+        foreach path [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] {
+          set slack [sta::time_sta_ui [$path slack]]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set where "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+          }
+        }
+        if {$worst eq ""} {
+          result unconstrained $slice $pattern $direction $side
+        } else {
+          result slack $slice $pattern $direction $side [format %.2f $worst] $where
+        }
       }
     }
   }

@@ -94,9 +94,9 @@ def flat(args, report):
     except ResultError as error:
         report.line(f"{grade} flat inputs", False, str(error))
 
-    # setup at the slow corner and hold at the fast one, for every mode; OpenSTA's reading decides, and the
-    # layout tool's, which counts inputs on one net as switching together, stands beside it
-    for corner, check in (("SS", "setup"), ("FF", "hold")):
+    # setup at the slow corner and hold at both, for every mode; OpenSTA's reading decides, and the layout
+    # tool's, which counts inputs on one net as switching together, stands beside it
+    for corner, check in (("SS", "setup"), ("SS", "hold"), ("FF", "hold")):
         for mode in args.modes:
             name = f"{grade} {check} {mode} {corner}"
             try:
@@ -114,22 +114,22 @@ def flat(args, report):
             report.line(name, wns >= 0, f"WNS {wns:.1f} ps, TNS {tns:.1f} ps; "
                         f"layout tool WNS {layout_wns:.1f} ps, TNS {layout_tns:.1f} ps")
 
-    # hold of the stream outputs at FF under each reading of the clock reference
-    for mode in args.modes:
+    # hold of the stream outputs at both corners under each reading of the clock reference
+    for corner, mode in ((corner, mode) for corner in ("SS", "FF") for mode in args.modes):
         readings = {}
         for timer in ("sta", "layout"):
             try:
-                path, entries = reading(args.dir, mode, "FF", timer, args.period)
+                path, entries = reading(args.dir, mode, corner, timer, args.period)
                 readings[timer] = stream_hold(entries, path)
             except (ResultError, IndexError, ValueError) as error:
                 readings[timer] = str(error)
         if isinstance(readings["sta"], str):
-            report.line(f"{grade} stream hold {mode} FF", False, readings["sta"])
+            report.line(f"{grade} stream hold {mode} {corner}", False, readings["sta"])
             continue
         for key, label in READINGS:
-            name = f"{grade} stream hold {mode} {key}"
+            name = f"{grade} stream hold {mode} {corner} {key}"
             if key not in readings["sta"]:
-                report.line(name, False, f"no mean over {label} in {mode}_FF.sta.tsv")
+                report.line(name, False, f"no mean over {label} in {mode}_{corner}.sta.tsv")
                 continue
             slack, text = readings["sta"][key]
             layout = readings["layout"]

@@ -5,7 +5,7 @@ import os
 import sys
 
 TOLERANCE_PS = 1.0
-CHECKS = (("setup", "SS"), ("hold", "FF"))
+CHECKS = (("setup", "SS"), ("hold", "SS"), ("hold", "FF"))
 
 
 class ResultError(Exception):

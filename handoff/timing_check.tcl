@@ -54,13 +54,18 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $::env(CHECK_SPEF)
 
-# worst slack of the corner's check
-if {$::env(CHECK_SIDE) eq "setup"} {
-  result setup [worst_slack -max]
-  report_checks -path_delay max -format full_clock_expanded -digits 2
-} else {
-  result hold [worst_slack -min]
-  report_checks -path_delay min -format full_clock_expanded -digits 2
+# worst slack of each check at the corner: setup and hold at SS, hold at FF
+foreach check $::env(CHECK_SIDES) {
+  if {$check eq "setup"} {
+    result setup [worst_slack -max]
+    report_checks -path_delay max -format full_clock_expanded -digits 2
+  } elseif {$check eq "hold"} {
+    result hold [worst_slack -min]
+    report_checks -path_delay min -format full_clock_expanded -digits 2
+  } else {
+    result refused "no check $check"
+    exit 1
+  }
 }
 
 result done

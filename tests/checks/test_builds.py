@@ -33,6 +33,12 @@ class Perturbed(unittest.TestCase):
         self.assertFails(make("check-flat-timing", CHECK_GRADES="1000", CHECK_MODES="func", CHECK_EXTRA_SDC=constraints),
                          r"FAIL  1\.0 GHz setup func SS +WNS -\d+\.\d ps, TNS -\d+\.\d ps; layout tool WNS -")
 
+    def test_flat_hold_with_added_uncertainty(self):
+        constraints = write("hold_uncertainty.sdc", "set_clock_uncertainty -hold 500 [get_clocks clk]\n")
+        outcome = make("check-flat-timing", CHECK_GRADES="1000", CHECK_MODES="func", CHECK_EXTRA_SDC=constraints)
+        self.assertFails(outcome, r"FAIL  1\.0 GHz hold func SS +WNS -\d+\.\d ps, TNS -\d+\.\d ps; layout tool WNS -")
+        self.assertFails(outcome, r"FAIL  1\.0 GHz hold func FF +WNS -\d+\.\d ps")
+
     def test_flat_timing_without_the_grade_runs(self):
         outcome = make("check-flat-timing", CHECK_GRADES="1111", CHECK_MODES="func", CHECK_PARASITICS=f"{WORK}/none")
         self.assertFails(outcome, r"FAIL  0\.9 GHz flat inputs +missing \S+/none/spmv_slice/parasitics/SS\.spef")
@@ -50,7 +56,14 @@ class Perturbed(unittest.TestCase):
         # the view sessions alone lose the setup uncertainty, so the views read every group better than flat
         constraints = write("no_uncertainty.sdc", "set_clock_uncertainty -setup 0 [get_clocks clk]\n")
         self.assertFails(make("check-view-agreement", CHECK_GRADES="1000", VIEW_EXTRA_SDC=constraints),
-                         r"FAIL  1\.0 GHz views func SS +view at most \+\d+\.\d\d ps")
+                         r"FAIL  1\.0 GHz views func SS setup +view at most \+\d+\.\d\d ps")
+
+    def test_view_agreement_with_a_relaxed_hold_view(self):
+        # the view sessions alone lose the hold uncertainty, so the views read every group's hold better than flat
+        constraints = write("no_hold_uncertainty.sdc", "set_clock_uncertainty -hold 0 [get_clocks clk]\n")
+        outcome = make("check-view-agreement", CHECK_GRADES="1000", VIEW_EXTRA_SDC=constraints)
+        self.assertFails(outcome, r"FAIL  1\.0 GHz views func SS hold +view at most \+\d+\.\d\d ps")
+        self.assertFails(outcome, r"FAIL  1\.0 GHz views func FF hold +view at most \+\d+\.\d\d ps")
 
     def test_scan_shift_with_wrong_lengths(self):
         lengths = write("lengths.hex", "178\n" * 126)

@@ -272,8 +272,8 @@ class HandoffMaps(unittest.TestCase):
 
 # the comparison of the hand-off constraints' own timing with the sign-off's figures
 class HandoffTiming(unittest.TestCase):
-    FIGURES = {"setup_slack_func_SS_ns": 0.017878, "hold_slack_func_FF_ns": 0.011386}
-    FASTER = {"setup_slack_func_SS_ns": -0.093122, "hold_slack_func_FF_ns": 0.011386}
+    FIGURES = {"setup_slack_func_SS_ns": 0.017878, "hold_slack_func_SS_ns": 0.024310, "hold_slack_func_FF_ns": 0.011386}
+    FASTER = {"setup_slack_func_SS_ns": -0.093122, "hold_slack_func_SS_ns": 0.024310, "hold_slack_func_FF_ns": 0.011386}
 
     def setUp(self):
         self.folder = tempfile.TemporaryDirectory()
@@ -307,35 +307,35 @@ class HandoffTiming(unittest.TestCase):
         self.assertIn(text, output)
 
     def test_within_a_picosecond(self):
-        self.session("SS", "setup\t17.95\ndone\n")
+        self.session("SS", "setup\t17.95\nhold\t24.3\ndone\n")
         self.session("FF", "hold\t11.0\ndone\n")
         status, output = self.compare()
         self.assertEqual(status, 0, output)
         self.assertIn("+0.07 ok", output)
 
     def test_setup_apart(self):
-        self.session("SS", "setup\t-451.2\ndone\n")
+        self.session("SS", "setup\t-451.2\nhold\t24.3\ndone\n")
         self.session("FF", "hold\t11.4\ndone\n")
         self.assertFails(self.compare(), "-469.08 FAIL")
 
     def test_session_missing(self):
-        self.session("SS", "setup\t17.9\ndone\n")
+        self.session("SS", "setup\t17.9\nhold\t24.3\ndone\n")
         self.assertFails(self.compare(), "no results in")
 
     def test_constraints_reading_the_sign_off_environment(self):
-        self.session("SS", "setup\t17.9\ndone\n")
+        self.session("SS", "setup\t17.9\nhold\t24.3\ndone\n")
         with open(os.path.join(self.folder.name, "spmv_engine.0p9ghz.func.FF.tsv"), "w") as file:
             file.write("refused\tspmv_engine.0p9ghz.func.FF.sdc matches 'at_mean_arrival'\n")
         self.assertFails(self.compare(), "refused")
 
     def test_session_stopped(self):
-        self.session("SS", "setup\t17.9\n")
+        self.session("SS", "setup\t17.9\nhold\t24.3\n")
         self.session("FF", "hold\t11.4\ndone\n")
         self.assertFails(self.compare(), "stopped early")
 
     def test_both_grades(self):
         for grade, setup in (("0p9ghz", "17.95"), ("1p0ghz", "-93.05")):
-            self.session("SS", f"setup\t{setup}\ndone\n", grade)
+            self.session("SS", f"setup\t{setup}\nhold\t24.3\ndone\n", grade)
             self.session("FF", "hold\t11.0\ndone\n", grade)
         status, output = self.compare_grades(self.FIGURES, self.FASTER)
         self.assertEqual(status, 0, output)
@@ -343,19 +343,35 @@ class HandoffTiming(unittest.TestCase):
 
     def test_grades_crossed(self):
         for grade, setup in (("0p9ghz", "17.95"), ("1p0ghz", "-93.05")):
-            self.session("SS", f"setup\t{setup}\ndone\n", grade)
+            self.session("SS", f"setup\t{setup}\nhold\t24.3\ndone\n", grade)
             self.session("FF", "hold\t11.0\ndone\n", grade)
         self.assertFails(self.compare_grades(self.FASTER, self.FIGURES), "+111.07 FAIL")
 
     def test_grade_without_sessions(self):
-        self.session("SS", "setup\t17.95\ndone\n")
+        self.session("SS", "setup\t17.95\nhold\t24.3\ndone\n")
         self.session("FF", "hold\t11.0\ndone\n")
         self.assertFails(self.compare_grades(self.FIGURES, self.FASTER), "spmv_engine.1p0ghz.func.SS.tsv")
 
     def test_figure_missing_from_the_report(self):
-        self.session("SS", "setup\t17.9\ndone\n")
+        self.session("SS", "setup\t17.9\nhold\t24.3\ndone\n")
         self.session("FF", "hold\t11.4\ndone\n")
         self.assertFails(self.compare({"setup_slack_func_SS_ns": 0.017878}), "no figure hold_slack_func_FF_ns")
+
+    def test_hold_at_the_slow_corner_apart(self):
+        self.session("SS", "setup\t17.9\nhold\t41.8\ndone\n")
+        self.session("FF", "hold\t11.4\ndone\n")
+        self.assertFails(self.compare(), "+17.49 FAIL")
+
+    def test_hold_at_the_slow_corner_not_timed(self):
+        self.session("SS", "setup\t17.9\ndone\n")
+        self.session("FF", "hold\t11.4\ndone\n")
+        self.assertFails(self.compare(), "no hold slack in")
+
+    def test_hold_at_the_slow_corner_missing_from_the_report(self):
+        self.session("SS", "setup\t17.9\nhold\t24.3\ndone\n")
+        self.session("FF", "hold\t11.4\ndone\n")
+        self.assertFails(self.compare({"setup_slack_func_SS_ns": 0.017878, "hold_slack_func_FF_ns": 0.011386}),
+                         "no figure hold_slack_func_SS_ns")
 
 
 # the line on each level's sign-off run at each grade

@@ -127,5 +127,11 @@ class HandedOffConstraints(unittest.TestCase):
         self.assertNotEqual(status, 0, output)
         self.assertRegex(output, r"spmv_engine +1p0ghz +func +setup SS +\S+ +\S+ +\+\d+\.\d\d FAIL")
 
+    def test_constraints_with_a_wider_hold_margin(self):
+        status, output = self.check_planted("1p0ghz", lambda text: text + "set_clock_uncertainty -hold 200 [get_clocks clk]\n")
+        self.assertNotEqual(status, 0, output)
+        self.assertRegex(output, r"spmv_engine +1p0ghz +func +hold SS +\S+ +\S+ +-\d+\.\d\d FAIL")
+        self.assertRegex(output, r"spmv_engine +1p0ghz +func +hold FF +\S+ +\S+ +-\d+\.\d\d FAIL")
+
 if __name__ == "__main__":
     unittest.main()

@@ -98,9 +98,16 @@ class ResultScripts(unittest.TestCase):
         self.assertIn("PASS  0.9 GHz ir drop spmv_engine", result.stdout)
         self.assertIn("PASS  0.9 GHz ir drop sum", result.stdout)
 
-    def ports(self, name, corner, slack, extra="", period="1000.0"):
-        return self.path(name, f"session\tx\tfunc\t{corner}\ngrade\t{period}\t{period}\n"
-                               f"slack\tu_slice0\tres_*\toutput\t{slack}\ta -> b\n{extra}done\n")
+    def ports(self, name, corner, slack, extra="", period="1000.0", hold="8.00"):
+        # max paths at SS, min paths at both corners; slack is the corner's first side, hold the SS min side
+        lines = f"session\tx\tfunc\t{corner}\ngrade\t{period}\t{period}\n"
+        if corner == "SS":
+            lines += f"slack\tu_slice0\tres_*\toutput\tmax\t{slack}\ta -> b\n"
+            if hold is not None:
+                lines += f"slack\tu_slice0\tres_*\toutput\tmin\t{hold}\ta -> b\n"
+        else:
+            lines += f"slack\tu_slice0\tres_*\toutput\tmin\t{slack}\ta -> b\n"
+        return self.path(name, lines + extra + "done\n")
 
     def views(self, *sessions, period="1000"):
         arguments = []
@@ -114,8 +121,20 @@ class ResultScripts(unittest.TestCase):
         self.assertFails(self.views(("func", "SS", view, flat)), "FAIL  1.0 GHz views func SS")
         self.assertFails(self.views(("func", "SS", view, flat)), "+5.50 ps")
 
+    def test_view_faster_than_flat_in_hold_at_the_slow_corner(self):
+        view = self.ports("view.tsv", "SS", "20.00", hold="14.00")
+        flat = self.ports("flat.tsv", "SS", "20.00", hold="9.00")
+        outcome = self.views(("func", "SS", view, flat))
+        self.assertFails(outcome, "FAIL  1.0 GHz views func SS hold")
+        self.assertIn("PASS  1.0 GHz views func SS setup", outcome[1])
+
+    def test_view_agreement_without_hold_at_the_slow_corner(self):
+        view = self.ports("view.tsv", "SS", "20.00", hold=None)
+        flat = self.ports("flat.tsv", "SS", "20.00", hold=None)
+        self.assertFails(self.views(("func", "SS", view, flat)), "no port group timed for hold")
+
     def test_view_agreement_group_in_one_session(self):
-        view = self.ports("view.tsv", "FF", "10.00", "slack\tu_slice4\tld_*\tinput\t12.00\ta -> b\n")
+        view = self.ports("view.tsv", "FF", "10.00", "slack\tu_slice4\tld_*\tinput\tmin\t12.00\ta -> b\n")
         flat = self.ports("flat.tsv", "FF", "11.00")
         self.assertFails(self.views(("func", "FF", view, flat)), "one session only")
 
@@ -156,16 +175,32 @@ class ResultScripts(unittest.TestCase):
     def flat_session(self, name, text, common=None):
         self.path(name, (self.COMMON if common is None else common) + text + "done\n")
 
-    def flat(self, setup=("1.0", "1.0"), hold=("3.0", "3.0"), clock=CLOCK, hold_lines=(HOLD, HOLD), period="1000"):
-        # one OpenSTA and one layout tool session per corner, in func mode
-        for timer, setup_wns, hold_wns, lines in zip(("sta", "layout"), setup, hold, hold_lines):
-            self.flat_session(f"func_SS.{timer}.tsv", f"setup_wns\t{setup_wns}\nsetup_tns\t0.0\n" + clock)
+    def flat(self, setup=("1.0", "1.0"), hold=("3.0", "3.0"), slow_hold=("4.0", "4.0"), clock=CLOCK,
+             hold_lines=(HOLD, HOLD), slow_hold_lines=None, period="1000"):
+        # one OpenSTA and one layout tool session per corner, in func mode; hold is timed at both corners
+        slow_hold_lines = hold_lines if slow_hold_lines is None else slow_hold_lines
+        for timer, setup_wns, hold_wns, slow_hold_wns, lines, slow_lines in zip(
+                ("sta", "layout"), setup, hold, slow_hold, hold_lines, slow_hold_lines):
+            slow = f"setup_wns\t{setup_wns}\nsetup_tns\t0.0\n"
+            if slow_hold_wns is not None:
+                slow += f"hold_wns\t{slow_hold_wns}\nhold_tns\t0.0\n"
+            self.flat_session(f"func_SS.{timer}.tsv", slow + slow_lines + clock)
             self.flat_session(f"func_FF.{timer}.tsv", f"hold_wns\t{hold_wns}\nhold_tns\t0.0\n" + lines)
         return run("timing_results.py", "flat", "--dir", self.folder.name, "--modes", "func", "--period", period)
 
     def test_flat_timing_negative_slack(self):
         self.assertFails(self.flat(setup=("-12.5", "-20.0")), "FAIL  1.0 GHz setup func SS")
         self.assertFails(self.flat(setup=("-12.5", "-20.0")), "WNS -12.5 ps")
+
+    def test_flat_hold_at_the_slow_corner(self):
+        # hold that the fast corner meets and the slow corner misses, as long unshared clock branches give
+        outcome = self.flat(hold=("8.0", "8.0"), slow_hold=("-2.5", "-3.0"))
+        self.assertFails(outcome, "FAIL  1.0 GHz hold func SS")
+        self.assertIn("WNS -2.5 ps", outcome[1])
+        self.assertIn("PASS  1.0 GHz hold func FF", outcome[1])
+
+    def test_flat_hold_not_timed_at_the_slow_corner(self):
+        self.assertFails(self.flat(slow_hold=(None, "4.0")), "no hold_wns in")
 
     def test_flat_timing_decided_by_opensta(self):
         # the layout tool's slower reading is reported beside OpenSTA's, which decides
@@ -210,9 +245,19 @@ class ResultScripts(unittest.TestCase):
         lines = ("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t377.0\t46512\n"
                  "reading\ttop\t320.5\t14000\nreading\tport\t322.0\t900\noutput_hold\t54.0\tm_axis_tdata[3]\t133\n")
         outcome = self.flat(hold_lines=(lines, lines))
-        self.assertFails(outcome, "1.0 GHz stream hold func all")
+        self.assertFails(outcome, "1.0 GHz stream hold func FF all")
         self.assertIn("-3.0 ps at m_axis_tdata[3]", outcome[1])
-        self.assertIn("PASS  1.0 GHz stream hold func top", outcome[1])
+        self.assertIn("PASS  1.0 GHz stream hold func FF top", outcome[1])
+
+    def test_stream_hold_at_the_slow_corner(self):
+        lines = ("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t321.0\t46512\n"
+                 "reading\ttop\t320.5\t14000\nreading\tport\t322.0\t900\noutput_hold\t4.0\tm_axis_tdata[3]\t133\n")
+        outcome = self.flat(slow_hold_lines=(lines, lines))
+        self.assertFails(outcome, "1.0 GHz stream hold func SS port")
+        self.assertIn("PASS  1.0 GHz stream hold func FF port", outcome[1])
+
+    def test_stream_hold_not_read_at_the_slow_corner(self):
+        self.assertFails(self.flat(slow_hold_lines=("", self.HOLD)), "FAIL  1.0 GHz stream hold func SS")
 
     def test_stream_hold_without_a_reading(self):
         lines = ("reference\tu_collect.q/CLK\t320.0\nunclocked_registers\t0\nreading\tall\t321.0\t46512\n"
