@@ -323,8 +323,8 @@ and summarised here.
        taken at the fifth. APB writes that must cross to the clk domain wait
        until it is out of reset.
    * - presetn
-     - apb_pready is low until two pclk edges after the release, and the
-       register file returns to its reset values. Both streams and running
+     - apb_pready is low until the register file is out of reset (Interface,
+       section Resets), and the register file returns to its reset values. Both streams and running
        jobs carry on. A BIST run in progress completes but is not reported.
 
 Port budgets

@@ -191,6 +191,10 @@ word is written into the slice SRAM at edge 4, three edges later. This holds
 for every accepted load word without exception, because no beat is accepted
 behind a header that waits.
 
+Counting the edge at which its header is handshaken as edge 1, a START_JOB
+reaches the slice input register of every named slice at edge 3, which is edge
+0 of the slice pipeline.
+
 
 Result stream
 =============
@@ -295,7 +299,8 @@ write-only registers return 0. Reserved bits read 0.
 
 With ROWS = 2, CONFIG reads 0x00000272. The STATUS and ERROR bits cross from
 the clk domain through one synchronizer each, so bits that change together can
-be seen in different reads.
+be seen in different reads. A read that follows a completed ERROR clear shows
+the cleared bits, unless a new error has set them again.
 
 Handshake
 ---------
@@ -311,7 +316,8 @@ A crossing write issued while the clk domain is in reset waits, and it
 completes and takes effect normally after the reset ends. A clk reset that
 cuts a request before its acknowledge ends the write with apb_pslverr once the
 clk domain is out of reset. A BIST start cut in this way leaves BIST_STATUS
-reading aborted.
+reading aborted. A crossing write counts as issued in reset when rst_n
+asserts before the end of its first access cycle.
 
 BIST
 ----
@@ -322,11 +328,12 @@ domain accepts the start, and BIST_STATUS then reads busy. The run stops the
 input stream at the next packet boundary (no header is accepted, STATUS[17] set),
 waits until no slice has a running or pending job and the loads in flight
 have landed, and tests all 40 macros. It ends with BIST_STATUS done, the fail
-flags in BIST_FAIL0 and BIST_FAIL1, and the stream released. All SRAM
-contents are lost, so descriptors, values and x must be reloaded. The fail
-flags are cleared when the clk domain accepts a new start, and after an
-aborted run they read 0. BIST_STATUS[8] and the fail registers are valid only
-while BIST_STATUS reads done.
+flags in BIST_FAIL0 and BIST_FAIL1, and the stream released. The stream is
+released at the edge that sets the done status, before BIST_STATUS reads
+done. All SRAM contents are lost, so descriptors, values and x must be
+reloaded. The fail flags are cleared when the clk domain accepts a new start,
+and after an aborted run they read 0. BIST_STATUS[8] and the fail registers
+are valid only while BIST_STATUS reads done.
 
 A write to BIST_CTRL while BIST_STATUS reads busy does not cross to the clk
 domain. It completes without wait states, returns apb_pslverr whatever its
@@ -490,8 +497,9 @@ job and writes nothing.
      - all count beats are written, and later beats are discarded up to and
        including tlast, even those that look like headers
 
-A write with a good header is held like any other write before its data beats
-are taken, whatever faults its length later shows.
+A header with any fault, its own tlast included, is dropped at once. A write
+whose header has none is held like any other write, whatever its data beats
+later show.
 
 
 Resets
@@ -513,17 +521,19 @@ behind it is in reset.
        was presented and not taken is lost. SRAM contents are kept, except
        words whose beat was accepted within the three cycles before rst_n
        asserted, which may or may not be written. A BIST run in progress ends,
-       and BIST_STATUS reads aborted. The clk logic leaves reset together with
-       the slices, so s_axis_tready rises after the fourth clk edge that
-       follows the rise of rst_n, and the first beat can be accepted at the
-       fifth.
+       and BIST_STATUS reads aborted. A done or idle BIST_STATUS and the fail
+       flags are kept. The clk logic leaves reset together with the slices, so
+       s_axis_tready rises after the fourth clk edge that follows the rise of
+       rst_n, and the first beat can be accepted at the fifth. The first beat
+       taken after rst_n is a header, so the tile network restarts the
+       command stream at a packet boundary.
    * - presetn
-     - apb_pready drops at once and stays low until the pclk reset
-       synchronizer releases, two pclk edges after presetn rises. The
-       register file resets (BIST_STATUS idle, fail flags 0). A transfer may
-       start in the first pclk cycle after presetn rises, and a transfer
-       whose setup phase falls before the release completes once the logic is
-       out of reset. The streams and jobs carry on. A BIST run in the clk
+     - apb_pready drops at once. It is low through the third pclk edge after
+       presetn rises, so a transfer completes at the fourth edge at the
+       earliest. The register file resets (BIST_STATUS idle, fail flags 0). A
+       transfer may start in the first pclk cycle after presetn rises, and a
+       transfer whose setup phase falls before the release completes once the
+       logic is out of reset. The streams and jobs carry on. A BIST run in the clk
        domain completes and holds the stream until it ends, but it is not
        reported, so a new start may wait up to about 2,600 clk cycles for it.
        A write that was crossing to the clk domain when presetn asserted may
@@ -663,4 +673,5 @@ other inputs until the second edge after rst_n rises.
 
 A word on the ld\_\* pins at edge k is written into the SRAM at edge k+1. The
 top never sends a load to a memory that a running or pending job of the slice
-can still read.
+can still read. A failing read on the bist\_\* pins at edge k shows on bist_fail
+from edge k+3.

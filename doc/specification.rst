@@ -100,7 +100,7 @@ apart from the range limits below.
      - quiet NaN 0x7FC00000
    * - infinity and zero
      - quiet NaN 0x7FC00000
-   * - infinity and nonzero finite
+   * - infinity and nonzero, infinity included
      - infinity, sign sa xor sx
    * - zero and finite
      - zero, sign sa xor sx
