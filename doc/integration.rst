@@ -467,11 +467,11 @@ outside that environment reads the same budgets. Inputs are driven by a
 BUFx4f_ASAP7_75t_R and outputs load 8 fF.
 
 Flat timing (the project's own check) times both levels flat against the
-same top reference pin, read off the top's routed layout. At FF in each mode
-it also gives the worst hold slack of the stream outputs (m_axis\_\* and
-s_axis_tready) under three readings of the reference: the mean over every
-register of the flat design, over the top's own registers, and over the port
-registers (those with a path to or from a stream port). Moving the reference
+same top reference pin, read off the top's routed layout, with setup at SS
+and hold at SS and at FF. At both corners in each mode it also gives the worst
+hold slack of the stream outputs (m_axis\_\* and s_axis_tready) under three
+readings of the reference: the mean over every register of the flat design,
+over the top's own registers, and over the port registers (those with a path to or from a stream port). Moving the reference
 later by d lowers an output's hold slack by d, so the readings follow from the
 timed slack and the three means. They keep the clock reconvergence credit of
 the timed pin, which lies in the collector's tree, so they read more slack
@@ -657,8 +657,8 @@ build of commit b93345b).
        each slice pin, by grade, mode and corner
      - constraint generator
    * - timing/summary.txt
-     - setup at SS and hold at FF of the hand-off constraints, timed alone,
-       against the figures of the grade's sign-off run
+     - setup and hold at SS and hold at FF of the hand-off constraints, timed
+       alone, against the figures of the grade's sign-off run
      - hand-off timing check
 
 The SPEF of the three corners are one extraction, because the kit has one set
@@ -680,8 +680,9 @@ no grade's, or where it finds no reference pin. The hand-off timing check then
 reads the handed-off netlist, SPEF and constraints of each level and grade in
 plain OpenSTA, with the cell and macro Liberty and, for the engine, the
 slice's view of the corner. It refuses a file that reads the environment or
-states another grade, and fails if setup at SS or hold at FF in any mode is
-missing or lies more than 1 ps from the figure of the grade's sign-off run.
+states another grade, and fails if setup or hold at SS or hold at FF in any
+mode is missing or lies more than 1 ps from the figure of the grade's sign-off
+run.
 OpenSTA passes no clock edge through an ICG whose enable or test enable is
 held at 1, which in scan shift would leave the slice's gated registers
 unclocked. The generator, this check and flat timing therefore read the kit's
@@ -713,11 +714,12 @@ Estimated and unchecked items
 - Flat timing (the project's own check) reads sign-off's parasitics of both
   levels, takes the port budgets against the top's reference pin, and runs in
   OpenSTA as sign-off does, with the layout tool's reading beside it. It
-  passes at both grades in func, mbist and shift, with +92.2 ps (0.9 GHz)
-  and +27.6 ps (1.0 GHz) of setup at SS and +7.2 ps of hold at FF (release
-  run). The stream outputs keep 92.1 ps of hold under the mean over every
-  register, 112.5 ps under the top's own registers and 111.4 ps under the port
-  registers.
+  passes on the ECO layout at both grades in func, mbist and shift, with
+  +92.2 ps (0.9 GHz) and +27.6 ps (1.0 GHz) of setup at SS, +30.6 ps of hold
+  at SS and +7.2 ps of hold at FF (Runs, record "Hold at SS across the
+  hierarchy"). The stream outputs keep 221.9 ps of hold at SS and 92.4 ps at
+  FF under the mean over every register, and more under the other two
+  readings (112.3 ps and 111.3 ps at FF).
 - The layout tool's timer counts gate inputs that share a net as switching
   together and reads such cells slower than OpenSTA (one OA331x1 arc 5.5 ps
   slower); that was the cause of the 18.6 ps by which earlier flat checks in

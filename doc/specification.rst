@@ -1000,7 +1000,7 @@ mean at every corner, which is the form in which the hand-off constraints give
 it.
 
 Output hold is checked with a minimum output delay of 0. The stream outputs
-keep at least 5 ps of hold slack at FF whether the clock is read as the mean
+keep at least 5 ps of hold slack at SS and at FF whether the clock is read as the mean
 over the top's own registers, over the registers on stream port paths, or over
 every register of the engine, so that a tile network which takes either of the
 other two readings still holds. The few picoseconds of delay that this adds

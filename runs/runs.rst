@@ -387,3 +387,15 @@ at FF once clock trees exist. Area is the standard-cell area at that stage.
      - 0 beyond stock
      - 4,311 (top)
      - release (2.1)
+   * - hold-corners
+     - ab60d41 (whole runs), e29b2be (own checks)
+     - all six configurations
+     - replaced machine, empty build folder: all three routed DEFs rebuilt as released, whole runs
+       SIGNOFF PASS; own checks with hold at SS as well as FF: PASS on both top layouts
+     - 0.9 GHz top +92.2, 1.0 GHz +31.2 (ECO, sign-off); flat +92.2 / +27.6
+     - 0
+     - SS: +42.0 (ECO top), +30.6 (flat). FF: +10.5 (ECO top), +7.2 (flat)
+     - as released (same DEFs)
+     - 0 beyond stock in the whole runs
+     - 4,413 (ECO top)
+     - hold_corners
