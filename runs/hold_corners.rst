@@ -125,6 +125,14 @@ of sign-off at SS for setup and hold and at FF for hold. The first whole run's
 miss at SS came from scan inputs that the flow never repaired for hold in
 shift mode, and was fixed in that record's last pass.
 
+CI
+--
+
+``.ci/run`` in a fresh clone at commit 95cff85, with an empty HOME and no
+other environment but PATH, on the idle machine: passed, ``ci took 1021 s on
+15 cores``. Release 2.1's run of the same parts took 1,713 s on another
+machine of the same kind.
+
 Not checked
 -----------
 
